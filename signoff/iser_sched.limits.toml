@@ -113,3 +113,8 @@ max = 7
 [[goal]]
 figure = "bench_check_latency_max"
 max = 6
+
+# outline fixed at RTL freeze: 58% utilization, 1.6:1, long side east-west
+[[goal]]
+figure = "die_area_um2"
+max = 63100
