@@ -201,17 +201,23 @@ puts "cts: $outside SRAMs outside the advance window of $advance_min to $advance
 
 # Hang each spare flop on the nearest ungated leaf of its own clock (flow/spare_clocks.tcl).
 source flow/spare_clocks.tcl
-set tree_buffers [list {*}$clock_buffers $clock_root_buffer]
+set tree_buffers [lsort -unique [list {*}$clock_buffers $clock_root_buffer {*}$clock_slew_sizes]]
 hang_spare_flops $block $tree_buffers
+remove_empty_leaves $block $tree_buffers
+estimate_parasitics -placement
+repair_leaf_slew $block $clock_slew_sizes $clock_slew_scene $clock_slew_target
 
 # Repair setup and hold on the tree's arrivals, then legalize.
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 
 # Legalizing moves flops, so the spare flops are hung again, and their hold repaired.
 hang_spare_flops $block $tree_buffers
-repair_timing -hold -hold_margin $hold_margin
+remove_empty_leaves $block $tree_buffers
+estimate_parasitics -placement
+repair_leaf_slew $block $clock_slew_sizes $clock_slew_scene $clock_slew_target
+repair_hold $hold_margin
 detailed_placement
 check_placement -report_file_name $stage_dir/placement_faults.rpt
 

@@ -76,8 +76,9 @@ foreach buffer [$block getInsts] {
     }
 }
 
-# Repair only where the routed design misses; otherwise the database passes through.
-if {$setup_before < 0 || $hold_before < 0 || [dict size $resized] > 0} {
+# Repair only where the routed design misses, or holds less than the ECO's hold margin;
+# otherwise the database passes through.
+if {$setup_before < 0 || $hold_before < $eco_hold_margin || [dict size $resized] > 0} {
     # Note where every cell stands, to find the nets that the repair touches.
     set before {}
     foreach inst [$block getInsts] {
@@ -92,8 +93,8 @@ if {$setup_before < 0 || $hold_before < 0 || [dict size $resized] > 0} {
     if {$setup_before < 0} {
         repair_timing -setup -setup_margin 0 -skip_last_gasp
     }
-    if {$hold_before < 0} {
-        repair_timing -hold -hold_margin 0
+    if {$hold_before < $eco_hold_margin} {
+        repair_hold $eco_hold_margin
     }
     detailed_placement
 

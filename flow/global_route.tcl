@@ -18,11 +18,18 @@ global_route -start_incremental
 
 # Hang the spare flops again on their nearest leaves, since the last legalization moved flops.
 source flow/spare_clocks.tcl
-hang_spare_flops [ord::get_db_block] [list {*}$clock_buffers $clock_root_buffer]
+set tree_buffers [lsort -unique [list {*}$clock_buffers $clock_root_buffer {*}$clock_slew_sizes]]
+hang_spare_flops [ord::get_db_block] $tree_buffers
+remove_empty_leaves [ord::get_db_block] $tree_buffers
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
+
+# Legalizing moved flops again. The leaves are not sized here, since the global routes make
+# the clock wires look slower than the extracted ones.
+hang_spare_flops [ord::get_db_block] $tree_buffers
+remove_empty_leaves [ord::get_db_block] $tree_buffers
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
 
 # Check the antenna rules on the routes.

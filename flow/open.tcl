@@ -11,6 +11,10 @@ set corners {ss ff}
 if {[info exists ::env(FLOW_CORNERS)]} {
     set corners $::env(FLOW_CORNERS)
 }
+# The clock tree stage sizes the leaves for the clock slew at the limit's own corner.
+if {$stage eq "cts" && $clock_slew_scene ni $corners} {
+    lappend corners $clock_slew_scene
+}
 define_corners {*}$corners
 foreach vt $thresholds {
     foreach corner $corners {
@@ -60,3 +64,10 @@ source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
 set_dont_use $dont_use_cells
+
+# Repair hold with the hold delay cells allowed.
+proc repair_hold {margin} {
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+    set_dont_use $::hold_cells
+}

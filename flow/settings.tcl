@@ -68,10 +68,26 @@ set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_clock_clearance 2.5
 set macro_clock_delay 40.0
 
+# hold repair: the kit's hold delay cells, which the don't-use list bars from every other repair
+# Only the ends that miss the margin are padded, since the estimates before routing make the
+# clock look later than it is extracted, and padding the ends that narrowly meet doubled the
+# buffer count.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ECO: hold slack kept on the extracted wires, for the difference to the sign-off extraction (ps)
+set eco_hold_margin 5
+
 # ECO: SRAM clock buffers nearer than this to an end of the window are resized (ps), among these
 set macro_clock_trim 3.0
 set macro_clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_max_skew 20
+
+# clock tree: slew target at the clock pins after the spare flops are hung, in a scene of its own
+# The limit is 60 ps at TT. The target leaves room for the difference between the estimate
+# on the placement and the extracted wires.
+set clock_slew_scene tt
+set clock_slew_target 50
+set clock_slew_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # routing: share of each layer's tracks held back in global routing, and the fill cells of
 # each threshold, since a row's implant follows its cells

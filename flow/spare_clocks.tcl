@@ -1,7 +1,7 @@
 # Spare flop clocks
 # Hang each spare flop on the nearest ungated leaf of its own clock, so that an ECO that takes it
 # sees the same clock as the registers around it. A leaf stands where its driver and its own
-# flops are.
+# registers are.
 proc centre_of {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -35,6 +35,7 @@ proc hang_spare_flops {block buffers} {
         set spare_flops {}
         dict for {name net} [ungated_nets $block $clock_port $buffers] {
             set points {}
+            set spare_flops_here {}
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
                 if {![$iterm isInputSignal] || ![string match SDF* [[$inst getMaster] getName]]} {
@@ -42,13 +43,15 @@ proc hang_spare_flops {block buffers} {
                 }
                 if {[string match spare_* [$inst getName]]} {
                     lappend spare_flops $iterm
+                    lappend spare_flops_here $iterm
                 } else {
                     lappend points [centre_of $inst]
                 }
             }
 
-            # Only a leaf, a net with registers of its own, may take a spare flop.
-            if {![llength $points]} {
+            # A leaf clocks registers or spare flops. One that the tree builder made for spare
+            # flops alone stands where its driver is.
+            if {![llength $points] && ![llength $spare_flops_here]} {
                 continue
             }
             lappend points [centre_of [[$net getFirstOutput] getInst]]
@@ -90,5 +93,82 @@ proc hang_spare_flops {block buffers} {
             }
         }
     }
-    puts "cts: $moved of $spares spare flops moved to their nearest clock leaf"
+    puts "$::stage: $moved of $spares spare flops moved to their nearest clock leaf"
+}
+
+# Remove the leaf buffers that the moves left without a load.
+proc remove_empty_leaves {block buffers} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $buffers [[$inst getMaster] getName]] < 0} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} {
+            continue
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+    }
+    puts "$::stage: $removed clock buffers without a load removed"
+}
+
+# Return the greatest slew at the loads of a net in one scene.
+proc leaf_slew {net scene} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        sta::with_output_to_variable line {
+            report_slews -scenes $scene -digits 2 $pin
+        }
+        foreach {all min max} [regexp -all -inline {([0-9.]+):([0-9.]+)} $line] {
+            set worst [expr {max($worst, $max)}]
+        }
+    }
+    return $worst
+}
+
+# Size up each leaf driver whose clock pins see more than the slew target in the scene given.
+# The spare flops load some leaves after the tree builder has sized them. A leaf drives clock
+# pins rather than other buffers of the tree.
+proc repair_leaf_slew {block sizes scene target} {
+    set resized 0
+    set worst_left 0.0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set clock_pins 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ni $sizes} {
+                incr clock_pins
+            }
+        }
+        if {!$clock_pins} {
+            continue
+        }
+        set slew [leaf_slew $net $scene]
+        set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+        while {$slew > $target && $index >= 0 && $index < [llength $sizes] - 1} {
+            incr index
+            replace_cell [$inst getName] [lindex $sizes $index]
+            set slew [leaf_slew $net $scene]
+            incr resized
+        }
+        if {$slew > $target} {
+            puts [format "%s: %s (%s) leaves %.1f ps at its clock pins" $::stage [$inst getName] \
+                [[$inst getMaster] getName] $slew]
+        }
+        set worst_left [expr {max($worst_left, $slew)}]
+    }
+    puts [format "%s: %d leaf driver sizes stepped up, worst clock pin slew %.1f ps at %s" \
+        $::stage $resized $worst_left $scene]
 }
