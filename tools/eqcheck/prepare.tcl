@@ -80,6 +80,29 @@ write_text $input_dir/reference.v [drop_outputs [read_text $reference] $scan_out
 puts "equivalence: copying the netlist $netlist"
 set text [drop_outputs [read_text $netlist] $scan_outputs $netlist]
 
+# Give each spare flop that an ECO made into a register of the RTL that register's name in the
+# copy, so that the two pair by name. The layout keeps the spare's own name.
+if {[info exists ::env(EQ_REGISTER_NAMES)] && $::env(EQ_REGISTER_NAMES) ne ""} {
+    set reference_text [read_text $input_dir/reference.v]
+    foreach line [split [read_text $::env(EQ_REGISTER_NAMES)] \n] {
+        if {[string match #* $line] || [string trim $line] eq ""} {
+            continue
+        }
+        lassign $line instance register
+        regsub -all {[][{}()*+?.\\^$|]} $register {\\&} quoted
+        set cells [regexp -all -inline "\\s(\\\\${quoted}(?:\\$\\S*)?)\\s+\\(" $reference_text]
+        if {[llength $cells] != 2} {
+            fail "[expr {[llength $cells] / 2}] cells of register $register in the reference"
+        }
+        set name [lindex $cells 1]
+        set found [regsub "(\\s)$instance\\s*\\(" $text "\\1[string map {\\ \\\\ & \\&} $name] (" text]
+        if {$found != 1} {
+            fail "no instance $instance in $netlist"
+        }
+        puts "equivalence: $instance paired with $name"
+    }
+}
+
 # Tie every scan input pin low in the copy. The job holds scan_en at 0, so no flop reads SI and
 # nothing that the check covers changes, but the spare flops, which feed only the chains, are
 # then read by nothing and need no partner in the reference.
