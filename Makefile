@@ -6,6 +6,7 @@ SHELL := /bin/bash
 DESIGN := iser_sched
 BUILD ?= build/$(DESIGN)
 THREADS ?= 8
+.DEFAULT_GOAL := all
 
 include tools/tools.mk
 -include tools/checks.mk
@@ -13,6 +14,10 @@ include tools/tools.mk
 -include tools/equivalence.mk
 -include scripts/power.mk
 -include model/model.mk
+-include eco/eco.mk
+-include tools/views.mk
+-include scripts/compare.mk
+-include scripts/views.mk
 
 RTL_FILES ?= rtl/iser_pkg.sv $(filter-out rtl/iser_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/iser_sched_func.sdc
@@ -98,7 +103,11 @@ $(VIEW_DIR)/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/views.tcl $(FLOW_
 	@mkdir -p $(@D)
 	$(call run_views,$*,$<,$(@D))
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
+# Every session rewrites the SPEF that it reads back, so the corners run one after another.
+$(VIEW_DIR)/$(DESIGN)_tt.lib: | $(VIEW_DIR)/$(DESIGN)_ss.lib
+$(VIEW_DIR)/$(DESIGN)_ff.lib: | $(VIEW_DIR)/$(DESIGN)_tt.lib
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib) $(VIEW_DIR)/$(DESIGN)_shift.sdc
 	cp $(BUILD)/final/$(DESIGN).gds $(VIEW_DIR)/
 
 # layout picture of a stage, drawn large for the cells to show and then made small
@@ -128,13 +137,19 @@ check-flow: $(CHECK_FLOW_DB)
 # every level from the sources to GDS, then the sign-off command and the project's own checks
 # Every check runs, and the target fails if any one did.
 SIGNOFF_CHECKS := check-flow check-targets check-layout scan-shift xprop equivalence
+STEPPING_B_CHECKS := stepping-b-equivalence stepping-b-scan-shift stepping-b-xprop compare-gds read-views read-views-b
+SIGNOFF_ARGS ?=
 
-signoff: gds views macro-libs
+signoff: gds views macro-libs stepping-b stepping-b-gds stepping-b-reference views-b
 	@status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) -o $(BUILD)/final/$(DESIGN).odb $$check CHECK_TARGETS_DB=$(BUILD)/final/$(DESIGN).odb || status=1; \
 	done; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
+	for check in $(STEPPING_B_CHECKS); do \
+	    $(MAKE) -o $(BUILD)/final/$(DESIGN).odb $$check || status=1; \
+	done; \
+	signoff run signoff/$(DESIGN)_b.toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # documents, failing on any warning

@@ -3,6 +3,16 @@ source flow/open.tcl
 set corner $::env(FLOW_CORNERS)
 set ::clock_tree_built 1
 set views_without_drivers 1
+
+# A session of a test mode writes that mode's constraints and nothing else, since one session
+# can hold the constraints of one mode only.
+if {[info exists ::env(FLOW_VIEW_MODE)] && $::env(FLOW_VIEW_MODE) ne "func"} {
+    set mode $::env(FLOW_VIEW_MODE)
+    read_sdc constraints/iser_sched_$mode.sdc
+    write_sdc -no_timestamp $stage_dir/iser_sched_$mode.sdc
+    puts "views: wrote the $mode constraints into $stage_dir"
+    exit
+}
 read_sdc constraints/iser_sched_func.sdc
 
 # Extract the routes once, for the timing view and the hand-off parasitics.
