@@ -30,7 +30,7 @@ SCAN_SWAP_TCL ?= flow/scan_swap.tcl
 SPARES_TCL ?= flow/spares.tcl
 SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
 
-.PHONY: all synth floorplan pdn place cts route final gds views check-flow signoff picture check-targets docs FORCE
+.PHONY: all synth floorplan pdn place cts route final gds views check-flow signoff signoff-base signoff-b picture check-targets docs FORCE
 all: place
 
 # Write the sums of a stage's inputs; the file changes only when one of them does, so that
@@ -140,12 +140,20 @@ SIGNOFF_CHECKS := check-flow check-targets check-layout scan-shift xprop equival
 STEPPING_B_CHECKS := stepping-b-equivalence stepping-b-scan-shift stepping-b-xprop compare-gds read-views read-views-b
 SIGNOFF_ARGS ?=
 
-signoff: gds views macro-libs stepping-b stepping-b-gds stepping-b-reference views-b
+signoff: signoff-base signoff-b
+
+# The base: the flow to GDS and the views, the project's checks, then the sign-off command.
+signoff-base: gds views macro-libs
 	@status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) -o $(BUILD)/final/$(DESIGN).odb $$check CHECK_TARGETS_DB=$(BUILD)/final/$(DESIGN).odb || status=1; \
 	done; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+# Stepping B: the ECO on the base database, its checks, then the sign-off command.
+signoff-b: stepping-b stepping-b-gds stepping-b-reference views-b macro-libs
+	@status=0; \
 	for check in $(STEPPING_B_CHECKS); do \
 	    $(MAKE) -o $(BUILD)/final/$(DESIGN).odb $$check || status=1; \
 	done; \
