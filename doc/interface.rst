@@ -661,8 +661,8 @@ The ring node samples its first idle cycle out of reset at the 4th ``ring_clk`` 
 ``ring_rst_n`` rises (one edge for phase, two synchronizer stages, one reset-tree register), and
 framing starts at the first valid word that follows an idle cycle seen out of reset. The ring master
 sends no word while the ring is in reset, so the first frame that is served may begin at the 5th
-edge. Until the reset handshake has finished, at most 9 ``ring_clk``
-cycles after ``ring_rst_n`` rises (a plan value), accesses to the core domain get error replies. An
+edge. Until the reset handshake has finished, at most about 12 ``ring_clk`` cycles after
+``ring_rst_n`` rises (derived in the specification), accesses to the core domain get error replies. An
 access that was in flight in the core when the ring reset came may or may not take effect, and it
 gets no reply. Rejects and error events in the core during the handshake are not counted.
 
@@ -816,3 +816,144 @@ Error cases
    * - verdict with accept = 0
      - counted in the reject counter
      - none (5 in stepping B)
+
+Stepping B
+==========
+
+Stepping B is the second revision of the block. It changes the condition under which a connection
+is fetched (slot reserve) and gives bit 5 of the error status register a meaning (sticky reject).
+Everything else in this document holds for both revisions. The ID register reads 0x5C4E0001 in
+both, so you cannot tell the revisions apart from a register.
+
+Fetch condition
+---------------
+
+A connection is eligible, so that it can be picked and fetched, while every condition of its
+revision holds.
+
+.. list-table:: Eligibility
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Condition
+     - Base
+     - Stepping B
+   * - RUN
+     - 1
+     - 1
+   * - pending
+     - 1 or more
+     - 1 or more
+   * - command window
+     - MaxCmdSN equals CmdSN or is ahead of it
+     - MaxCmdSN equals CmdSN or is ahead of it
+   * - free send-queue slots
+     - 1 or more
+     - 2 or more
+   * - fetch in flight for the connection
+     - none
+     - none
+
+The reserve keeps one slot for task management and NOP-Out. Dispatch itself is the same in both
+revisions. A descriptor for a connection with a fetch in flight takes one slot and one pending
+command, and each stops at 0.
+
+The table gives the fetches of one connection that starts with the given number of free slots,
+while pending and the window allow more commands than that and no send completion or ring write
+arrives for it.
+
+.. list-table:: Fetches from a given slot count
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Free slots
+     - Base: fetches, slots left
+     - Stepping B: fetches, slots left
+   * - 0
+     - none, 0
+     - none, 0
+   * - 1
+     - 1, 0
+     - none, 1
+   * - 2
+     - 2, 0
+     - 1, 1
+   * - 3
+     - 3, 0
+     - 2, 1
+   * - n
+     - n, 0
+     - n - 1, 1
+
+After a core reset every slot count is 0. In stepping B a connection that you set up with one slot
+is never fetched.
+
+.. list-table:: Slot reserve cases in stepping B
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A send completion that raises slots from 1 to 2 or more, with pending and the window open
+     - The connection becomes eligible once the send completion has been applied, and is fetched
+       like any connection that has just become eligible.
+   * - A send completion with a count of 0 at 1 slot
+     - nothing changes, and the connection stays ineligible
+   * - A send completion that stops slots at 4,095
+     - slots held at 4,095, and the connection is eligible as far as slots go
+   * - A ring write of field 3 that sets slots to 0 or 1
+     - The connection is ineligible from the write on. A pick that meets the write may still go
+       out, as for any ring write during traffic, and its dispatch then takes a slot and stops at 0.
+
+Error status bit 5
+------------------
+
+.. list-table:: Error status bit 5
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Revision
+     - Bit 5
+   * - Base
+     - reserved. It reads 0, and a write has no effect.
+   * - Stepping B
+     - reject seen. It is set when a reject reaches the reject counter and cleared when you write 1
+       to it.
+
+Bits [31:6] read 0 in both revisions. In stepping B, bit 5 and the reject counter change at the
+same ``ring_clk`` edge. Once no reject is on its way, bit 5 is therefore 1 exactly when the counter
+has advanced at or after the edge that took the data word of the last write that cleared bit 5, or
+since the ring reset if there was no such write.
+
+.. list-table:: Bit 5 in stepping B
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A verdict with accept = 0
+     - When the core's message reaches the ring domain, the counter advances and bit 5 is set. A
+       message that carries several rejects sets bit 5 once.
+   * - Further rejects, reads, writes with bit 5 = 0 and writes to other registers
+     - bit 5 stays as it is
+   * - A write to 0x00002 with bit 5 = 1
+     - bit 5 is 0 from the edge that takes the data word, with the other bits written as 1
+   * - A reject that reaches the counter at the edge that takes the clearing write's data word
+     - Bit 5 stays 1, as bits 0 to 4 do when their event meets a clear, so the reject is not lost.
+       A reject whose verdict leaves after you have received the write's reply always leaves bit 5
+       at 1. When you move one reject later across a clearing write in small steps, the final
+       bit 5 changes once from 0 to 1 and never back.
+   * - A read of 0x00002
+     - bits [5:0] as held at the edge that takes the request header
+   * - A clearing write that arrives while another access is being served
+     - error reply, and bit 5 does not change
+   * - A ring reset
+     - Bit 5 is 0 after the reset, with the other status bits and the counter. Rejects in the
+       core during the reset handshake are not counted and do not set bit 5.
+   * - A core reset alone
+     - Bit 5 keeps its value. Rejects that the core has not yet sent when the reset begins are
+       lost, for the counter and bit 5 alike. A message that was already sent may still be taken
+       early in the reset, and then it advances the counter and sets bit 5 together. After that no
+       reject reaches the ring domain until the core has left reset.
+   * - Both resets together
+     - as a ring reset

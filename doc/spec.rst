@@ -131,6 +131,66 @@ bank per cycle (see Lanes and bank queues). The first estimate at 2,048 is about
 synthesis and the first placement (buffers, taps and spares included) to come nearest to 85,000
 placed instances. The floorplan below is drawn for 2,048.
 
+Measured size
+-------------
+
+The first synthesis at 2,048 connections gave about 153,000 cells, above the 110,000 synthesized
+cells that the sign-off command fits on one machine, so ``CONNECTIONS`` is 1,024, the bottom of
+the accepted range. The estimate of 85,000 placed instances is not a target, and the function is
+neither padded nor cut to meet it. The table gives the placed instances of run P
+(``runs/closure.rst``, counted by ``scripts/cell_census.tcl``), taps and fill aside, beside the
+estimate.
+
+.. list-table:: Placed instances at 1,024 connections
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Class
+     - Run P
+     - Against the estimate
+   * - registers (scan flops)
+     - 29,974
+     - the estimate gave 32,000 flops at 2,048. The state pipelines, lane queues and forwarding
+       entries do not halve with the flag array.
+   * - inverters behind the flops
+     - 15,917
+     - the kit's scan flops have a QN output only, so a register whose true value is used gets
+       an inverter. Not in the estimate.
+   * - clock gates
+     - 187
+     -
+   * - logic
+     - 56,837
+     - the estimate gave 50,000 other cells at 2,048
+   * - timing repair buffers
+     - 7,842
+     - not in the estimate
+   * - port buffers
+     - 2,824
+     - one on each port but the clocks, not in the estimate
+   * - clock tree buffers
+     - 2,646
+     - including the 28 SRAM clock buffers
+   * - hold buffers and delay cells
+     - 5,529
+     - not in the estimate
+   * - spare cells
+     - 3,146
+     - 2.27% of the cell area
+   * - SRAM macros
+     - 28
+     -
+   * - all placed instances
+     - 124,930
+     - planned 85,000 at 2,048, about 57,000 at 1,024
+   * - well taps (not counted above)
+     - 9,699
+     -
+
+Against the estimate for 1,024 connections, the registers, the inverters behind them and the
+repair, port, clock and hold buffers account for the difference. The synthesized netlist of the
+RTL freeze holds 100,981 cells, 29,974 of them flops.
+
 Clocks and modes
 ================
 
@@ -758,9 +818,152 @@ status read select, the ring unit's registered reset, and read-data bit 5 of the
      - scan flop on ``ring_clk``
      - 1
 
-The change takes 13 gates and one flop, against the limit of 30. If the base design already has a
-net for "count not 0", the first row falls away and the change takes 7 gates. The cells come from
-the five or six spare groups nearest the ring node, since each group holds one cell of each type.
+This plan takes 13 gates and one flop, against the limit of 30. The reject pulse is 1 only for a
+message whose count is not 0, so the first row falls away. The ECO script on the routed base takes
+9 gates and one flop (Spare cells taken below). The cells come from the spare groups nearest the
+ring registers, since each group holds one cell of each type.
+
+Revisions compared
+------------------
+
+The two revisions differ only in the rows below. The ID register reads 0x5C4E0001 in both, so
+software cannot tell them apart from a register.
+
+.. list-table:: Base and stepping B
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Base
+     - Stepping B
+   * - ``slot_check``
+     - ``available = slots[0] | upper_or``
+     - ``available = upper_or``
+   * - S flag, and the slot term of eligibility
+     - slots >= 1
+     - slots >= 2
+   * - error status bit 5
+     - reserved, reads 0, a write has no effect
+     - set by the reject pulse, cleared by a write of 1
+   * - ring domain registers
+     - error status bits 0 to 4, reject counter
+     - the same and ``reject_sticky``
+
+Slot reserve in the RTL
+-----------------------
+
+``eco/slot_reserve.patch`` changes ``slot_check`` alone. At 1,024 connections there are eight
+copies, ``u_bank_field.gen_tile[N].tile.pipeline.slot_flag`` for N from 0 to 7, and each one
+computes S for the flag update that its bank registers in S4 (``s4_slot``). Nothing else reads
+``available``. The other uses of the slot count are unchanged, and each one still holds with the
+reserve:
+
+* The D operation takes one slot and stops at 0. It runs only while B is 1, and the flag update of
+  that same operation clears B and writes S from the new word, so no later pick sees an S from
+  before the slot was taken. A connection picked at 2 slots is dispatched and left at 1 with S = 0.
+* A send completion adds its count and stops at 4,095, so a saturated count still gives S = 1.
+* The reset and the sweep clear every flag and write zero words, as in the base design.
+* A ring write of field 3 replaces the slot count, and S follows the written value like every other
+  flag. A pick that meets such a write can still be dispatched at 1 or 0 slots, as the interface
+  specification states for ring writes during traffic.
+
+Synthesis keeps ``upper_or`` as a net in all eight banks. In the routed base database the repair
+step has merged ``upper_or`` of banks 0 and 5 into a five-input OR that also takes ``slots[0]``, so
+the ECO must find the pin to tie low as the ``slots[0]`` input of the gate that drives the D pin of
+``s4_slot``, and not by the name of ``upper_or``.
+
+Sticky reject in the RTL
+------------------------
+
+``eco/sticky_reject.patch`` adds the register ``reject_sticky`` to ``ring_registers``
+(``u_ring_node.u_ring_registers.reject_sticky``) and widens the clear data from the ring node to
+six bits. At each ``ring_clk`` edge the register takes::
+
+   reject_sticky <= !rst & (reject_pulse | (reject_sticky & !(status_clear & clear_data[5])))
+
+Here ``rst`` is the ring node's registered ring reset (``reset_stage``), ``status_clear`` is the
+error status write strobe with its data word valid, and ``clear_data[5]`` is bit 5 of that data
+word. The error status register reads ``{26'b0, reject_sticky, error_status}``.
+
+The reset is synchronous, like that of the error status and the reject counter in the base design.
+The layout builds the register from a spare scan flop, which has no reset pin, so the reset term
+must come from spare gates in its D logic. The RTL describes that structure, so the equivalence
+check compares like with like.
+
+``reject_pulse`` is 1 only for a message whose reject count is not 0. The set therefore needs no
+compare of the count, and the register is set at exactly the edges at which the reject counter
+advances.
+
+A core reset alone does not reach the register, which is in the ring domain. The core half of the
+event crossing is reset with the core, so rejects that it has collected but not yet sent are lost.
+A message sent before the reset keeps its count, because ``event_count`` has no reset, and the ring
+half can still take it in the first ring cycles of the reset. It then sets the register and
+advances the counter together. Once the ring half sees the crossing reset, ``event_arrival`` is 0,
+and the core holds ``event_request`` at 0 until the handshake has ended, so the reset itself never
+makes a pulse.
+
+Patches and builds
+------------------
+
+The base RTL in ``rtl/`` stays frozen, so that make still rebuilds the base database. Each change is
+a unified diff against it that is applied with ``patch -p1`` to a copy.
+
+.. list-table:: Stepping B variants
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Variant
+     - Patches
+     - Files changed
+   * - ``slot_reserve``
+     - ``eco/slot_reserve.patch``
+     - ``rtl/slot_check.sv``
+   * - ``sticky_reject``
+     - ``eco/sticky_reject.patch``
+     - ``rtl/ring_node.sv``, ``rtl/ring_registers.sv``
+   * - ``both``
+     - both, which apply in either order
+     - all three
+
+``make stepping-b`` writes each variant to ``build/stepping_b/VARIANT/``. The folder holds a copy of
+``rtl/`` with the variant's patches applied, a copy of ``tb/`` with the bench patches
+``eco/slot_reserve_tb.patch`` and ``eco/sticky_reject_tb.patch`` applied where they exist, and a
+``design.json`` whose design and bench files point into the copy, with paths from the repository
+root. A copy is rebuilt only when the content of a source, a patch or ``design.json`` changes. A
+patch must apply without fuzz, so a change in the frozen sources stops the build.
+
+Spare cells taken
+-----------------
+
+The table gives what the ECO script (``flow/stepping_b.tcl``) reports on the routed base database
+of run P, in ``build/stepping_b/VARIANT/final/stepping_b.txt``.
+
+.. list-table:: Spare cells taken by each change
+   :header-rows: 1
+   :widths: 16 36 10 16 22
+
+   * - Change
+     - Gates by type
+     - Gates
+     - Scan flops
+     - Rewired pins
+   * - slot reserve
+     - none
+     - 0
+     - 0
+     - 8 OR inputs, each tied to the nearest spare group's tie-low net
+   * - sticky reject
+     - 3 NAND2, 3 NOR2, 1 AOI22, 2 INV (groups ``spare_76_110``, ``spare_76_122``,
+       ``spare_76_99`` and ``spare_62_99``)
+     - 9
+     - 1 (``spare_76_110_flop0``, which stays in chain 15)
+     - 19 spare inputs taken off their tie nets, and 3 reply-data loads moved to the new bit 5
+       net
+   * - both
+     - as the two rows above
+     - 9
+     - 1
+     - 27 inputs and the 3 loads
 
 Floorplan
 =========
@@ -789,7 +992,7 @@ derived again the same way.
 
 At RTL freeze (commit 8f09f09, run K) the synthesized netlist holds 100,981 cells and the
 macros 17,135 um\ :sup:`2` (16 regfiles, 8 buffer macros, 4 attribute macros). The outline is
-fixed at a die and core of 317.196 x 198.720 um (63,033 um\ :sup:`2`, ratio 1.596, long side
+fixed at a die and core of 317.466 x 198.720 um (63,087 um\ :sup:`2`, ratio 1.598, long side
 east-west, core equal to die). The measured utilization is 58.0% on the placed design and 60.2%
 after the clock tree, the hold buffers and routing.
 
@@ -855,11 +1058,11 @@ Pins and routing layers
      - Interfaces
      - Pins
    * - west
-     - M6 (M4)
+     - M6
      - ``rx_in``
      - 704
    * - east
-     - M6 (M4)
+     - M6
      - ``rx_out``
      - 704
    * - north
@@ -903,8 +1106,8 @@ Clocking
 core. The 80 macro clock pins (two per regfile, one per single-port macro) hang on the register tree
 and are balanced to arrive 30 to 60 ps ahead of the flops' mean. This covers most of the macros'
 50 ps input hold and gives the read paths the same time back, in place of about 20,000 hold buffers
-(about five on each of some 4,000 switching macro inputs). ``ring_clk`` enters at the south-west
-and has a local tree for the ring node. The flag clock gates are wrapped in ``clock_gate``, which
+(about five on each of some 4,000 switching macro inputs). ``ring_clk`` enters on the south edge
+at x = 133.2 um, beside the ring ports, and has a local tree for the ring node. The flag clock gates are wrapped in ``clock_gate``, which
 uses ICGx1_ASAP7_75t_R.
 
 Scan

@@ -10,7 +10,7 @@ that involve the SRAMs rest on their typical-only views and are estimates. Overf
 a trial global route up to run G: the share of the die that asks for more than the detailed
 router fills with ease, and the peak. From run H on, the clocks are propagated through the built
 tree, overflow is that of the global route (gcell edges over the reserved capacity), and the
-figures of runs J to L are read on the extracted routes in the ECO stage.
+figures of runs J to P are read on the extracted routes in the ECO stage.
 
 ==========================================  ==============  ========  =========  =========  ===========  =====  ===============================
 Run                                         Stage reached   WNS (ps)  TNS (ps)   Hold (ps)  Overflow     DRC    Area
@@ -30,12 +30,18 @@ Run                                         Stage reached   WNS (ps)  TNS (ps)  
 `Clock tree and routing`_ J, pins off       final           +22.2     0.0        +5.7       5 edges      0      60%, wells cut by strips
 `Clock tree and routing`_ K, grid 5.4 um    final           +33.1     0.0        +3.8       32 edges     0      60.2%
 `Clock tree and routing`_ L, spare leaves   final           +19.8     0.0        +5.4       138 edges    0      60.4%, 12,887 hold buffers
+`Closure`_ M, leaf slew                     final           +39.4     0.0        +5.6       60 edges     0      12,899 hold buffers
+`Closure`_ N, hold delay cells              final           +35.2     0.0        +7.4       49 edges     0      11,896 hold buffers
+`Closure`_ O, missed ends only              final           +50.9     0.0        +0.4       61 edges     0      5,432 hold buffers
+`Closure`_ O2, ECO keeps 3 ps               final           +50.9     0.0        +3.3       61 edges     0      5,448 hold buffers
+`Closure`_ P, ECO keeps 5 ps                final           +51.0     0.0        +5.1       61 edges     0      5,529 hold buffers
 ==========================================  ==============  ========  =========  =========  ===========  =====  ===============================
 
 .. _First synthesis: first_synthesis.rst
 .. _First placement: first_placement.rst
 .. _Placement at 1,024: placement_1024.rst
 .. _Clock tree and routing: clock_and_route.rst
+.. _Closure: closure.rst
 
 The sign-off runs on layouts J, K and L are recorded in `Sign-off`_.
 

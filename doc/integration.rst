@@ -1,0 +1,273 @@
+=================
+Integration notes
+=================
+
+``iser_sched`` is delivered as one flat hard block in ASAP7. It holds 124,902 placed standard
+cells and 28 SRAM macros in a die of 317.466 x 198.720 um, runs its core at 1.25 GHz and its
+register ring at 100 MHz, and takes one supply pair from its M9 straps. Stepping B is the same
+layout with two metal-only changes made from spare cells. The ports, beat layouts and registers
+are specified in ``interface.rst``.
+
+The figures below are measured on run P, the base layout of record (``runs/closure.rst``), unless
+a figure names another run. The block is not signed off, and ``README.rst`` lists what is open.
+
+Outline and pins
+================
+
+The die and the core are the same rectangle, with the origin at its south-west corner. Signals
+use M1 to M7, and M8 and M9 carry only the supply. The signal pins sit on the die edge, on M6 at
+the west and east edges and on M5 and M7 at the north and south edges. A span gives the first and
+last pin centre along the edge, in um from the origin.
+
+===========================  ==================================  =====  ======  =====  =================
+Interface                    Ports                               Side   Layers  Pins   Span (um)
+===========================  ==================================  =====  ======  =====  =================
+receive bus in               ``rx_in``                           west   M6      704    32.016 to 166.992
+receive bus out              ``rx_out``                          east   M6      704    32.016 to 166.992
+work requests                ``wreq_*``                          north  M5, M7  515    26.8 to 76.9
+responses                    ``rsp_*``                           north  M5, M7  259    76.9 to 169.7
+send completions             ``send_cpl_*``                      north  M5, M7  66     169.8 to 222.5
+buffer checks and verdicts   ``check_*``, ``verdict_*``          north  M5, M7  147    239.3 to 300.0
+descriptors                  ``desc_*``                          south  M5, M7  515    2.0 to 76.9
+scan                         ``scan_en``, ``scan_in``,           south  M5, M7  33     76.9 to 96.9
+                             ``scan_out``
+register ring                ``ring_in_*``, ``ring_out_*``       south  M5, M7  66     77.1 to 89.8
+resets                       ``ring_rst_n``, ``rst_n``           south  M7, M5  2      80.9, 87.9
+doorbells                    ``doorbell_*``                      south  M5, M7  34     101.0 to 145.7
+fetch requests               ``fetch_*``                         south  M5, M7  34     101.8 to 143.3
+clocks                       ``ring_clk``, ``clk``               south  M5      2      133.2, 158.7
+task completions             ``task_cpl_*``                      south  M5, M7  131    222.6 to 250.3
+===========================  ==================================  =====  ======  =====  =================
+
+The north edge has 987 pins, the south edge 817, and the west and east edges 704 each. Bit n of
+the receive bus is at y = 32.016 + 0.192 n um on both edges (three M6 tracks a bit), and the
+neighbours can reach it with straight M6 wires. The table was read from the PINS section of the
+routed DEF (``build/iser_sched/final/iser_sched.def``), with each pin taken to its nearest edge.
+
+Clocks
+======
+
+``clk`` and ``ring_clk`` are asynchronous. Inside the block each path between them passes a
+synchronizer or carries data held by a handshake, and is bounded to 0.8 ns. At the chip you only
+declare the two clocks asynchronous. In the shift mode the tester drives both pins at 100 MHz
+with ``scan_en`` at 1. The block has no clock multiplexer, and the 10 ns test clock must be
+selected onto ``clk`` outside it.
+
+The port budgets count from the mean clock arrival at the block's registers. Balance your tree to
+each clock pin as a sink with the mean insertion delay below, so that your registers see the edge
+when the block's registers do.
+
+============  ======  ======  ========================  ========================
+Clock         Period  Corner  Mean over the flops (ps)  Port registers (ps)
+============  ======  ======  ========================  ========================
+``clk``       0.8 ns  SS      393.7 (30,217 flops)      371.4 to 420.3 (2,855)
+``clk``       0.8 ns  FF      204.3                     193.4 to 215.1
+``ring_clk``  10 ns   SS      169.4 (329 flops)         165.8 to 170.6 (243)
+``ring_clk``  10 ns   FF      88.3                      87.3 to 89.3
+============  ======  ======  ========================  ========================
+
+The figures come from ``make check-layout`` on run P (``check_clock_tree``), which extracts the
+routed wires and takes the latest rising arrival at SS and the earliest at FF. The port registers
+of ``clk`` lie -22.3 to +26.6 ps from the mean at SS and -10.8 to +10.9 ps at FF. The 44 macro
+clock pins arrive 34.1 to 56.3 ps ahead of the mean at SS by design (specification, section
+Clocking), which needs no action from you.
+
+Resets
+======
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low, and you can assert them together or
+apart. Assertion and release are both synchronized inside, in three stages on ``clk`` and two on
+``ring_clk``. Both clocks must run while either reset is asserted, because the reset handshake
+between the domains needs both.
+
+==============  ======================  ==============================================================
+Reset           Minimum low time        What it does alone
+==============  ======================  ==============================================================
+``rst_n``       4 ``clk`` cycles        Clears the core state and RUN and sweeps the state words. Every
+                (3.2 ns)                core ready is low and every core valid is 0 until the sweep ends.
+                                        The ring keeps forwarding and answers core accesses with an
+                                        error reply. ``rx_out`` is not affected.
+``ring_rst_n``  3 ``ring_clk`` cycles   Clears the ring node's registers and framing. ``ring_out_valid``
+                (30 ns)                 is 0 until the node leaves reset. Core ports are not affected.
+==============  ======================  ==============================================================
+
+The core readies rise about 134 ``clk`` cycles after ``rst_n`` rises (a plan value), and you take
+their rise, or sweep status bit 0, as the end of the reset. A core reset does not clear the
+attribute macros, so firmware must write each connection's attribute word again before it sets
+RUN. The rules are in the specification (sections Resets, Minimum reset lengths, Reset of the
+core alone, Reset of the ring alone) and in the interface specification (section Reset behaviour
+at the ports).
+
+Supply and IR drop
+==================
+
+VDD and VSS enter through the M9 straps, which are the block's supply pins. The straps run
+north-south over the full height, 1.6 um wide at a 5.4 um pitch for each net, with VSS centred at
+x = 2.7 + 5.4 k um and VDD at x = 5.4 + 5.4 k um (58 VDD and 59 VSS straps). An M8 mesh of the
+same width and pitch runs east-west below them, and M5 straps at 5.4 um take the current to the
+M1 and M2 rails (``flow/settings.tcl``, ``flow/pdn.tcl``). The LEF view also has pin shapes on
+M1, M2, M5 and M8 where rails and straps end at the die edge, but the figures below assume a feed
+over M9 alone.
+
+The IR analysis feeds each rail at the bumps listed under ``[power.sources]`` in
+``signoff/iser_sched.toml``. They form a checkerboard of 16 um bumps at a 32.4 um pitch, 30 for
+each net, each modelled as nine points on the M9 straps of its own net. VDD bumps are centred at
+(16.2 + 32.4 i, 16.2 + 32.4 j) um where i + j is even, and VSS bumps at the odd squares moved
+2.7 um north-east onto VSS straps. Your bumps must be at this pitch or closer, or a grid above M9
+must feed the straps as densely.
+
+The sign-off IR check on run L gave a static drop of 1.18% on VDD (8.29 mV) and 1.31% on VSS
+(9.2 mV) against the limit of 2%, at the 102 mW of the workload run at TT (``runs/signoff.rst``).
+It has not been repeated on run P, whose grid is the same. The bumps are ideal sources in this
+figure. Your drop from the package to the bumps adds to it. If the chip holds 2% per rail
+overall, the chip's own share is at most 0.82% on VDD and 0.69% on VSS.
+
+Port budgets and timing views
+=============================
+
+Each budget is the external delay that your side may use, counted from the mean clock arrival at
+the block's registers. Minimum delays are 0 at every port. Inputs are timed as driven by
+BUFx4_ASAP7_75t_R, and outputs into 10 fF (``constraints/ports.tcl``).
+
+=============================  ============  ==============  =====  =====================
+Ports                          Clock         External delay  Share  Left inside the block
+=============================  ============  ==============  =====  =====================
+south (host side)              ``clk``       320 ps          40%    455 ps
+north (network side)           ``clk``       360 ps          45%    415 ps
+``rx_in``, ``rx_out``          ``clk``       400 ps          50%    375 ps
+``ring_in_*``, ``ring_out_*``  ``ring_clk``  4 ns            40%    5.975 ns
+scan, functional mode          ``clk``       320 ps          40%    455 ps
+chain 15, functional mode      ``ring_clk``  4 ns            40%    5.975 ns
+every port, shift mode         either        4 ns            40%    5.975 ns
+=============================  ============  ==============  =====  =====================
+
+"Left inside" is the period less the external delay and 25 ps of uncertainty. Chain 15 means
+``scan_in[15]`` and ``scan_out[15]``, and the other scan ports are timed on ``clk``.
+
+The Liberty views are timing models of the routed block at SS (0.63 V, 100 C), TT (0.7 V, 25 C)
+and FF (0.77 V, 0 C). Each corner is written in a session of its own from the routed database
+and one extraction with the kit's single set of RC rules, and the three corners see the same
+wires (``flow/views.tcl``). The driving cells of ``constraints/ports.tcl`` are left out, so that
+an arc starts at the pin and you add your own driver. The SRAM macros have typical views only,
+and any arc whose path runs through a macro is an estimate.
+
+Scan
+====
+
+All 30,546 flops are scan flops in 16 chains. Chains 0 to 14 run on ``clk`` and chain 15 on
+``ring_clk``. No chain crosses a clock, and there are no lockup latches. ``scan_en`` must be held
+at 0 in functional operation. Through its own buffer tree it drives the scan multiplexers and the
+test enable of the clock gates.
+
+=======  ============  ==============  ===================================================
+Chains   Clock         Flops           ``scan_out``
+=======  ============  ==============  ===================================================
+0 to 14  ``clk``       2,014 or 2,015  inverted on the seven 2,015-flop chains (the even
+                                       chains from 2 to 14)
+15       ``ring_clk``  329             inverted
+=======  ============  ==============  ===================================================
+
+The lengths come from ``build/iser_sched/scan_stitch/chains.txt``. The scan flops have only an
+inverting output, and ``scan_out`` gives ``scan_in`` inverted on a chain of odd length, which your
+patterns must allow for. A full load takes 2,015 shift cycles (20.2 us at 100 MHz).
+
+``make scan-shift`` writes the netlist of the final database and shifts a random pattern through
+the chains in the simulator with both clocks at 10 ns (``scripts/scan_shift_tb.sv``). On run P it
+printed ``scan_shift: PASS, 16 chains shift 256 bits each``, with no mismatch on any chain. The
+cells have no delays in this simulation, and the shift timing rests on the static timing.
+
+Receive pass-through
+====================
+
+The 704-bit receive bus (640 data and 64 sideband bits) enters on the west edge at ``rx_in`` and
+leaves on the east edge at ``rx_out``, delayed by exactly two ``clk`` edges. The two stages have
+no reset and no enable, and the delay holds in both modes and during either reset. On run P,
+``check_rx_stages`` traced all 704 bits through two ungated ``clk`` registers with only buffers
+and inverters around them, the first stage at x = 0.2 to 33.4 um and the second at x = 218.5 to
+219.9 um.
+
+Spare cells
+===========
+
+The layout holds 286 spare groups, placed after global placement on a grid of 22 by 17 tiles with
+their gate inputs tied low (``flow/spares.tcl``). On run P they take 446.3 um\ :sup:`2`, 2.27% of
+the other cell area, and no group is more than 12.2 um from the next (``check_spares``). A group
+is named ``spare_<x>_<y>`` after its place in um and contains these RVT cells:
+
+* NAND2x1, NOR2x1, INVx1, XOR2x1, AOI22x1 and BUFx2
+* AO22x1 with its own INVx1 on the select, which stands in for a MUX2 that the kit lacks
+* two SDFHx1 scan flops on the nearest ungated clock leaf, in the chains, with D tied
+* a TIELOx1, whose net ties the gate inputs and can serve an ECO as a tie-low net
+
+The two groups beside the ring registers (``spare_76_99`` and ``spare_76_110``) have their flops
+on ``ring_clk``.
+
+The ECO report of stepping B (``stepping_b.txt`` of the variant ``both``, made by
+``flow/stepping_b.tcl`` on run P) lists what each change takes. Slot reserve takes no spare cell.
+It moves the ``slots[0]`` input of the final OR in each of the eight ``slot_check`` copies to the
+tie-low net of a nearby group (``spare_134_41``, ``spare_177_41``, ``spare_134_75``,
+``spare_177_75``, ``spare_134_110``, ``spare_177_110``, ``spare_134_134`` and
+``spare_177_146``). Sticky reject takes 9 gates and one flop, 10 cells against the limit of 30.
+
+=================  ============  ==================================================
+Group              Clock         Cells taken by sticky reject
+=================  ============  ==================================================
+``spare_76_110``   ``ring_clk``  ``flop0`` (``reject_sticky``), ``nand2``, ``nor2``,
+                                 ``aoi22``, ``inv``
+``spare_76_99``    ``ring_clk``  ``nand2``, ``nor2``, ``inv``
+``spare_76_122``   ``clk``       ``nand2``
+``spare_62_99``    ``clk``       ``nor2``
+=================  ============  ==================================================
+
+The other 282 groups are untouched, and so are the remaining cells of the four groups above. In
+the floorplan of ``runs/placement_1024.rst``, 27 groups stand in the attribute column (x below
+30.7 um), 119 in the dispatch column (x 30.7 to 123.1 um, the four partly used groups among
+them), 44 in the bank field, 18 in each band south and north of it, 14 in the gap column and 46
+over the buffer table (x above 222.6 um).
+
+Hand-off views
+==============
+
+``make views`` writes the views of the base layout into ``build/iser_sched/views/``, and
+``make views-b`` those of stepping B (variant ``both``) into ``build/stepping_b/both/views/``
+(``Makefile``, ``scripts/views.mk``). ``make read-views`` and ``make read-views-b`` read each set
+back in fresh sessions, the LEF with each corner's Liberty as the one macro of an empty top, and
+the netlist with its SPEF under the SDC of each mode. Both sets passed on run P.
+
+===========================  ===============  ================================================
+Files                        View             Read back on run P
+===========================  ===============  ================================================
+``iser_sched.gds``           layout           not read back
+``iser_sched.lef``           abstract         317.466 x 198.720 um, 3,212 signal pins
+``iser_sched_<corner>.lib``  SS, TT and FF    5,656 timing edges each, all LEF pins found
+``iser_sched.v``             netlist          124,930 instances, fill and taps left out
+``iser_sched.spef``          wires            no loaded driver without parasitics
+``iser_sched.sdc``           functional mode  setup +58.0 ps and hold +10.1 ps at SS
+``iser_sched_shift.sdc``     shift mode       setup +429.7 ps and hold +10.1 ps at SS
+===========================  ===============  ================================================
+
+The stepping B set read back the same, apart from 9 more nets and a setup slack of +350.2 ps in
+the shift mode. These slacks only show that the views time cleanly. The sign-off timing is in
+``runs/signoff.rst``.
+
+What was not checked
+====================
+
+* No timing was run at a chip top. The block was timed alone against its port budgets, which
+  hold only if your side keeps to its share.
+* The SPEF holds coupling capacitance, but no crosstalk delay or noise analysis was run.
+* The SRAM views are typical only, and each timing or power figure that involves a macro is an
+  estimate.
+* The SRAMs are the kit's placeholder macros, which have no layout. Their cells in the GDS are
+  empty, and DRC and LVS cover nothing inside the 28 macros.
+* Antennas were checked on the global routes only (``flow/global_route.tcl``), with a warning
+  that the guides differ from the routes and a violation can be missed. The sign-off antenna
+  check had nothing to judge on this kit (run L).
+* The sign-off DRC deck ran on 128 of the die's 640 windows, and the sign-off command did not
+  search the crossings of the shift mode (run L).
+* The IR drop is static, with ideal sources at assumed bumps. Dynamic drop, electromigration and
+  the chip's real bump map were not analysed, and no metal fill is drawn in the block.
+* The Liberty views use one extraction for all three corners, while sign-off times the slow
+  corner at maximum RC and the fast corner at minimum RC.
+* No test patterns were generated and no fault coverage was measured. Only the shift through
+  the chains was simulated.
