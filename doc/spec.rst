@@ -929,8 +929,9 @@ a unified diff against it that is applied with ``patch -p1`` to a copy.
 ``rtl/`` with the variant's patches applied, a copy of ``tb/`` with the bench patches
 ``eco/slot_reserve_tb.patch`` and ``eco/sticky_reject_tb.patch`` applied where they exist, and a
 ``design.json`` whose design and bench files point into the copy, with paths from the repository
-root, and whose bench runs add the runs of the variant's changes (``+test=slot_reserve``,
-``+test=sticky_reject``). A copy is rebuilt only when the content of a source, a patch or ``design.json`` changes. A
+root. The bench may have twelve runs at most, so the bench patches add cases to existing runs:
+``+test=phase`` goes on with the slot reserve case and ``+test=window`` with the sticky reject
+case, each from a reset of both domains. A copy is rebuilt only when the content of a source, a patch or ``design.json`` changes. A
 patch must apply without fuzz, so a change in the frozen sources stops the build.
 
 Spare cells taken

@@ -14,10 +14,8 @@ ECO_BENCH_PATCHES_slot_reserve := $(wildcard eco/slot_reserve_tb.patch)
 ECO_BENCH_PATCHES_sticky_reject := $(wildcard eco/sticky_reject_tb.patch)
 ECO_BENCH_PATCHES_both := $(ECO_BENCH_PATCHES_slot_reserve) $(ECO_BENCH_PATCHES_sticky_reject)
 
-# bench runs that each bench patch adds, one word a run
-ECO_RUNS_slot_reserve := $(if $(ECO_BENCH_PATCHES_slot_reserve),+test=slot_reserve)
-ECO_RUNS_sticky_reject := $(if $(ECO_BENCH_PATCHES_sticky_reject),+test=sticky_reject)
-ECO_RUNS_both := $(ECO_RUNS_slot_reserve) $(ECO_RUNS_sticky_reject)
+# The bench patches add no run, since the bench may have twelve at most: the phase run goes on
+# with the slot reserve case and the window run with the sticky reject case.
 
 ECO_SOURCES := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/*.sv)) design.json
 
@@ -39,9 +37,7 @@ $(STEPPING_B)/$(1)/design.json: $(STEPPING_B)/$(1)/inputs.sha
 	    echo "stepping B $(1): applying $$$$patch"; \
 	    $(ECO_PATCH) -d $$(@D) < $$$$patch || exit 1; \
 	done
-	sed -e 's#"rtl/#"$$(@D)/rtl/#' -e 's#"tb/#"$$(@D)/tb/#' design.json | \
-	    python3 -c 'import json, sys; design = json.load(sys.stdin); design["bench"]["plusargs"] += sys.argv[1:]; print(json.dumps(design, indent=2))' \
-	    $(ECO_RUNS_$(1)) > $$@
+	sed -e 's#"rtl/#"$$(@D)/rtl/#' -e 's#"tb/#"$$(@D)/tb/#' design.json > $$@
 endef
 
 $(foreach variant,$(STEPPING_B_VARIANTS),$(eval $(call stepping_b_variant,$(variant))))

@@ -34,7 +34,7 @@
      for (int left = pending; left > 0; left -= 255) doorbell_queue.push_back(make_doorbell(c, left > 255 ? 255 : left));
      if (window > 1) begin
        max_cmdsn = model.cmdsn[c] + 32'(window - 1);
-@@ -1549,6 +1549,101 @@
+@@ -1549,6 +1549,102 @@
      $display("FIGURE check_latency_max %0d", check_latency_max);
    endtask
  
@@ -44,9 +44,10 @@
 +    int slots_left [4] = '{0, 1, 1, 1};
 +    int c;
 +    int previous;
-+    watchdog_edges = 16000;
++    watchdog_edges = cycle + 16000;
 +    $display("slot_reserve: reset and RUN");
 +    start_block(1'b1);
++    host_hold = 1'b0;
 +    host_order = HOST_IN_ORDER;
 +    host_delay_min = 2;
 +    host_delay_max = 2;
@@ -136,7 +137,7 @@
    // dispatch and responses on ascending connections in phase
    task automatic test_phase();
      longint start;
-@@ -1841,7 +1936,7 @@
+@@ -1841,7 +1937,7 @@
      previous = fetch_total;
      for (int c = 0; c < CONNECTIONS; c++) fetch_count[c] = 0;
      for (int c = 0; c < CONNECTIONS; c++) begin
@@ -145,7 +146,7 @@
        doorbell_queue.push_back(make_doorbell(c, 1));
      end
      dispatch_bound = 400;
-@@ -2523,7 +2618,7 @@
+@@ -2523,7 +2619,7 @@
  
      $display("bank: flags follow the word");
      c = 506;
@@ -154,11 +155,15 @@
      wait_inputs_taken();
      wait_edges(50);
      expect_fetches(c, 0, 0, "nothing pending");
-@@ -2645,6 +2740,7 @@
+@@ -2645,7 +2741,10 @@
    task automatic run_test();
      case (test_name)
        "workload": test_workload();
-+      "slot_reserve": test_slot_reserve();
-       "phase": test_phase();
+-      "phase": test_phase();
++      "phase": begin
++        test_phase();
++        test_slot_reserve();
++      end
        "hammer": test_hammer();
        "reuse": test_reuse();
+       "reset_core": test_reset_core();

@@ -166,7 +166,7 @@
 +    longint      fall_edge;
 +    longint      verdict_edge;
 +    longint      verdict_ring;
-+    watchdog_edges = 80000;
++    watchdog_edges = cycle + 80000;
 +    $display("sticky_reject: reset and RUN");
 +    start_block(1'b1);
 +    expect_reject_registers("after the reset");
@@ -353,11 +353,15 @@
    // random traffic with collisions, back-pressure, wrap and errors
    task automatic test_random();
      int          c;
-@@ -2651,6 +2965,7 @@
-       "reset_core": test_reset_core();
-       "reset_min": test_reset_min();
+@@ -2653,7 +2967,10 @@
        "ring": test_ring();
-+      "sticky_reject": test_sticky_reject();
        "random": test_random();
        "errors": test_errors();
-       "window": test_window();
+-      "window": test_window();
++      "window": begin
++        test_window();
++        test_sticky_reject();
++      end
+       "bank": test_bank();
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase
