@@ -14,6 +14,12 @@ module iser_sched_tb;
   localparam int RING_HANDSHAKE = 9;
   localparam int RING_REPLY_TIMEOUT = 60;
 
+  // longest wait of a task completion while later ones leave
+  localparam int COMPLETION_STARVE = 600;
+
+  // core resets swept in single clk cycles over a ring write
+  localparam int CORE_SWEEP_STEPS = 112;
+
   // liveness bounds in clk edges
   localparam int FAIRNESS_SLACK = 256;
   localparam int DRAIN_TIMEOUT = 20000;
@@ -21,6 +27,10 @@ module iser_sched_tb;
   // lane turns in one bank: items a lane, and the cycles allowed between the lanes' last items
   localparam int LANE_TURN_ITEMS = 60;
   localparam int LANE_TURN_SPREAD = 30;
+
+  // pick rounds, and the judged picks they must give
+  localparam int PICK_ROUNDS = 12;
+  localparam int PICK_JUDGED_MIN = 1200;
 
   // traffic shapes
   localparam int HOST_IN_ORDER = 0;
@@ -173,12 +183,13 @@ module iser_sched_tb;
   longint       wreq_first_valid = -1;
   int           work_requests = 0;
   int           completions_seen = 0;
+  bit           fetch_shown = 1'b0;
   logic         held_fetch_valid = 1'b0;
-  logic [31:0]  held_fetch_data;
+  logic [512:0] held_fetch_data;
   logic         held_wreq_valid = 1'b0;
   logic [512:0] held_wreq_data;
   logic         held_cpl_valid = 1'b0;
-  logic [128:0] held_cpl_data;
+  logic [512:0] held_cpl_data;
 
   // checks and verdicts
   typedef struct {
@@ -547,8 +558,9 @@ module iser_sched_tb;
     return active_by_bank[bank][random.below(active_by_bank[bank].size())];
   endfunction
 
-  // fairness bookkeeping
+  // fairness and pick order bookkeeping
   function automatic void refresh_eligibility(int c);
+    model.note_state(c, cycle);
     if (model.eligible(c)) begin
       if (eligible_since[c] < 0) eligible_since[c] = fetch_ready_edges;
     end else begin
@@ -589,6 +601,7 @@ module iser_sched_tb;
     wreq_second = 1'b0;
     wreq_first_valid = -1;
     held_fetch_valid = 1'b0;
+    fetch_shown = 1'b0;
     held_wreq_valid = 1'b0;
     held_cpl_valid = 1'b0;
     clear_task_tables();
@@ -647,6 +660,7 @@ module iser_sched_tb;
 
   // outputs
   function automatic void observe_outputs();
+    bit           new_pick;
     logic [511:0] bhs;
     longint       accepted;
     string        message;
@@ -654,10 +668,18 @@ module iser_sched_tb;
     int           latency;
     int           tag;
 
+    new_pick = fetch_valid === 1'b1 && !fetch_shown;
+    fetch_shown = fetch_valid === 1'b1 && fetch_ready !== 1'b1;
     check_held_output("fetch request", fetch_valid, fetch_ready, {481'd0, fetch_data}, held_fetch_valid, held_fetch_data);
     check_held_output("work request", wreq_tvalid, wreq_tready, {wreq_tlast, wreq_tdata}, held_wreq_valid, held_wreq_data);
     check_held_output("task completion", task_cpl_tvalid, task_cpl_tready, {384'd0, task_cpl_tlast, task_cpl_tdata},
                       held_cpl_valid, held_cpl_data);
+
+    // judge a new pick in the edge where its fetch request appears
+    if (new_pick) begin
+      message = model.judge_pick(int'(fetch_data[10:0]) % CONNECTIONS, cycle);
+      if (message != "") fail(message);
+    end
 
     // fetch requests
     if (fetch_valid === 1'b1 && fetch_ready === 1'b1) begin
@@ -1194,19 +1216,22 @@ module iser_sched_tb;
     int          c;
     changes_run = address == ADDRESS_CONTROL && data[0] != model.run;
     if (changes_run) run_changing = 1'b1;
+    c = -1;
+    if (address >= ADDRESS_STATE && address < ADDRESS_STATE + 20'(4 * PORT_CONNECTIONS)) begin
+      c = (int'(address - ADDRESS_STATE) / 4) % CONNECTIONS;
+    end
     if (address >= ADDRESS_ATTRIBUTE && address < ADDRESS_ATTRIBUTE + 20'(PORT_CONNECTIONS)) begin
       c = int'(address - ADDRESS_ATTRIBUTE) % CONNECTIONS;
       model.attribute_known[c] = 1'b0;
     end
+    if (c >= 0) model.begin_change(c);
     ring_access(1'b1, address, data, read_data, error, replied);
     if (!replied) fail($sformatf("no reply to ring write %h", address));
     else if (error) fail($sformatf("ring write %h answered with error", address));
     else void'(model.ring_write(address, data));
-    if (address >= ADDRESS_STATE && address < ADDRESS_STATE + 20'(4 * PORT_CONNECTIONS)) begin
-      refresh_eligibility((int'(address - ADDRESS_STATE) / 4) % CONNECTIONS);
-    end
-    if (address >= ADDRESS_ATTRIBUTE && address < ADDRESS_ATTRIBUTE + 20'(PORT_CONNECTIONS)) begin
-      refresh_eligibility(int'(address - ADDRESS_ATTRIBUTE) % CONNECTIONS);
+    if (c >= 0) begin
+      model.end_change(c, cycle);
+      refresh_eligibility(c);
     end
     run_changing = 1'b0;
   endtask
@@ -1636,6 +1661,7 @@ module iser_sched_tb;
   // tag reuse with a new key, and a rewritten QP number
   task automatic test_reuse();
     logic [31:0] word;
+    int          previous;
     int          reused;
     int          tag;
     int          next_key;
@@ -1701,6 +1727,52 @@ module iser_sched_tb;
     $display("reuse: %0d tags reused with a new key", reused);
     if (reused < 12) fail($sformatf("only %0d tags reused", reused));
 
+    // Free one tag in each run of 16 words of every buffer bank, with more descriptors waiting than
+    // tags freed, and see every one of them taken again.
+    $display("reuse: one tag in every 16 words of every buffer bank freed and taken again");
+    for (int c = 4; c < 132; c++) open_connection(c, 1, 1, 2);
+    waited = 0;
+    while ((doorbell_queue.size() > 0 || send_queue.size() > 0 || response_queue.size() > 0) && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_edges(400);
+    previous = work_requests;
+    for (int block = 0; block < TASKS / (BUFFER_BANKS * 16); block++) begin
+      for (int b = 0; b < BUFFER_BANKS; b++) begin
+        tag = -1;
+        for (int attempt = 0; attempt < 32 && tag < 0; attempt++) begin
+          int candidate;
+          candidate = (16 * block + random.below(16)) * BUFFER_BANKS + b;
+          if (task_usable[candidate]) tag = candidate;
+        end
+        if (tag < 0) fail($sformatf("no live task in words %0d to %0d of buffer bank %0d", 16 * block, 16 * block + 15, b));
+        else response_queue.push_back(retire_response(tag, RETIRE_OK));
+      end
+    end
+    waited = 0;
+    while (work_requests < previous + TASKS / 16 && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    $display("reuse: %0d freed tags taken again by clk %0d", work_requests - previous, cycle);
+    wait_edges(100);
+    if (work_requests != previous + TASKS / 16) fail($sformatf("%0d work requests for %0d freed tags", work_requests - previous, TASKS / 16));
+    if (model.tags_in_use() != TASKS) fail($sformatf("%0d tags in use after the freed tags were taken", model.tags_in_use()));
+
+    // Retire 600 tasks with task_cpl_tready high one cycle in four, so that completions wait on one
+    // another, and see that none waits behind a steady stream of later ones.
+    $display("reuse: 600 retires with completions taken one cycle in four");
+    cpl_ready_percent = 25;
+    completion_bound = COMPLETION_STARVE;
+    for (int i = 0; i < 600 && usable_count() > 0; i++) begin
+      if (retire_queue[i % BANKS].size() > 0) response_queue.push_back(retire_response(retire_queue[i % BANKS][0], RETIRE_OK));
+    end
+    wait_inputs_taken();
+    wait_edges(300);
+    cpl_ready_percent = 100;
+    completion_bound = 0;
+
     // Hold the completions so that every completion context of the responder takes a retire.
     $display("reuse: drain with task completions held");
     cpl_ready_percent = 0;
@@ -1730,7 +1802,7 @@ module iser_sched_tb;
     longint      issued;
     int          old_count;
     int          sweep_errors;
-    watchdog_edges = 24000;
+    watchdog_edges = 60000;
     $display("reset_core: reset and RUN");
     start_block(1'b1);
 
@@ -1832,31 +1904,75 @@ module iser_sched_tb;
     ring_expect(ADDRESS_STATE + 20'(4 * 301 + 3), "slots after a dropped send completion");
     expect_rejects("after the core reset");
 
+    // The class bits were swept to 0, so the attribute words are written again before RUN. A
+    // quarter of the connections, spread over every word of every tile, take class 1.
+    $display("reset_core: attribute words written again, class 1 on every fourth word of each tile");
+    for (int c = 0; c < CONNECTIONS; c++) begin
+      if ((c / BANKS) % 4 == (c % BANKS) % 4) ring_write(ADDRESS_ATTRIBUTE + 20'(c), {7'd0, 1'b1, 24'(random.next())});
+    end
+
     $display("reset_core: RUN set, held doorbell");
     ring_write(ADDRESS_CONTROL, 32'd1);
     wait_edges(4);
     if (doorbell_queue.size() != 0) fail("held doorbell not taken once RUN was set");
 
+    // Each pass opens every connection with one of P, S and W left for last, so that each waits
+    // with that flag clear while its neighbours' updates pass through its flag group.
     $display("reset_core: traffic on every connection");
+    dispatch_bound = 400;
+    every_connection(1, "with pending last");
+    drain("after pending last");
+    retire_all();
+    every_connection(2, "with a slot last");
+    drain("after a slot last");
+    retire_all();
+    every_connection(3, "with the window last");
+    drain("after traffic on every connection");
+    expect_error_status("after traffic on every connection");
+  endtask
+
+  // Retire every live task with a malformed window update, so that no window changes.
+  task automatic retire_all();
+    for (int t = 0; t < TASKS; t++) begin
+      if (task_usable[t]) begin
+        response_queue.push_back(make_response(int'(task_info[t].entry.connection), 1'b1, 1'b1, {21'd0, 11'(t)}, 32'd5, 32'd0,
+                                               task_info[t].stag));
+        remove_usable(t);
+      end
+    end
+    drain("after every task was retired");
+  endtask
+
+  // One command on every connection, the pending count (1), the slot (2) or the window (3) given last;
+  // every connection must be fetched exactly once.
+  task automatic every_connection(int last, string when);
+    int previous;
+    int missing;
     previous = fetch_total;
     for (int c = 0; c < CONNECTIONS; c++) fetch_count[c] = 0;
-    for (int c = 0; c < CONNECTIONS; c++) begin
-      send_queue.push_back(make_send(c, 1));
-      doorbell_queue.push_back(make_doorbell(c, 1));
+    for (int step = 0; step < 2; step++) begin
+      for (int c = 0; c < CONNECTIONS; c++) begin
+        if ((step == 1) == (last == 1)) doorbell_queue.push_back(make_doorbell(c, 1));
+        if ((step == 1) == (last == 2)) send_queue.push_back(make_send(c, 1));
+        if ((step == 1) == (last == 3)) begin
+          response_queue.push_back(make_response(c, 1'b0, 1'b0, 32'hFFFF_FFFF, model.cmdsn[c], model.cmdsn[c], 32'd0));
+        end
+      end
+      if (step == 0) begin
+        wait_inputs_taken();
+        wait_edges(40);
+      end
     end
-    dispatch_bound = 400;
     while (fetch_total - previous < CONNECTIONS && cycle < watchdog_edges - 2000) @(negedge clk);
     wait_edges(300);
     missing = 0;
     for (int c = 0; c < CONNECTIONS; c++) begin
       if (fetch_count[c] != 1) begin
-        if (missing < 5) fail($sformatf("connection %0d fetched %0d times after the core reset", c, fetch_count[c]));
+        if (missing < 5) fail($sformatf("connection %0d fetched %0d times %s", c, fetch_count[c], when));
         missing++;
       end
     end
-    $display("reset_core: %0d fetches, %0d connections not fetched once", fetch_total - previous, missing);
-    drain("after traffic on every connection");
-    expect_error_status("after traffic on every connection");
+    $display("reset_core: %0d fetches %s, %0d connections not fetched once", fetch_total - previous, when, missing);
   endtask
 
   // one ring write of ExpCmdSN raced by a reset; returns when the access has ended
@@ -1876,7 +1992,9 @@ module iser_sched_tb;
     int          c;
     int          core_errors;
     int          ring_lost;
-    watchdog_edges = 40000;
+    int          issued;
+    logic [31:0] rejects_seen;
+    watchdog_edges = 90000;
     $display("reset_min: both resets at their minimum length from the start state");
     wait_ring(2);
     both_reset_pulse(4, 3);
@@ -1890,10 +2008,15 @@ module iser_sched_tb;
     host_delay_max = 2;
     flow_one(40, "after the first reset");
 
-    $display("reset_min: core reset alone at 4 cycles, swept over one ring access");
+    // Sweep the start of a minimum core reset in single clk cycles over a ring write, from its header
+    // until its reply, with a rejected check whose event message crosses at the same time, so that
+    // the reset meets each cycle in which either crossing holds a word.
+    $display("reset_min: core reset alone at 4 cycles, swept in single cycles over a ring write and a reject");
     core_errors = 0;
-    for (int k = 0; k < 16; k++) begin
-      c = 100 + k;
+    ring_read(ADDRESS_REJECTS, rejects_seen);
+    issued = 0;
+    for (int k = 0; k < CORE_SWEEP_STEPS; k++) begin
+      c = 100 + k % 64;
       value = random.next();
       done = 1'b0;
       fork
@@ -1903,7 +2026,9 @@ module iser_sched_tb;
         end
       join_none
       @(posedge ring_clk);
-      wait_edges(7 * k);
+      check_queue.push_back(free_check(random.below(TASKS)));
+      issued++;
+      wait_edges(k);
       core_reset_pulse(4);
       while (!done) @(negedge clk);
       if (!replied) fail($sformatf("ring access raced by a core reset at offset %0d got no reply", k));
@@ -1912,11 +2037,26 @@ module iser_sched_tb;
         model.error_status[ERROR_RING] = 1'b1;
       end
       wait_core_ready();
-      ring_expect(ADDRESS_STATE + 20'(4 * c + 1), "state field after the core reset");
-      ring_write(ADDRESS_CONTROL, 32'd1);
-      flow_one(c, "after a minimum core reset");
+
+      // Each reject counts at most once, whether or not the reset lost it.
+      if (k % 8 == 7 || k == CORE_SWEEP_STEPS - 1) begin
+        ring_expect(ADDRESS_STATE + 20'(4 * c + 1), "state field after the core reset");
+        wait_ring(24);
+        ring_read(ADDRESS_REJECTS, value);
+        if (value < rejects_seen || value > rejects_seen + 32'(issued)) begin
+          fail($sformatf("reject counter went from %0d to %0d over %0d rejected checks raced by core resets", rejects_seen, value, issued));
+        end
+        rejects_seen = value;
+        model.rejects = int'(value);
+        issued = 0;
+        ring_write(ADDRESS_CONTROL, 32'd1);
+        flow_one(c, "after a minimum core reset");
+      end
     end
-    $display("reset_min: %0d of 16 raced accesses answered with error", core_errors);
+    $display("reset_min: %0d of %0d raced accesses answered with error", core_errors, CORE_SWEEP_STEPS);
+    check_queue.push_back(free_check(random.below(TASKS)));
+    wait_edges(20);
+    expect_rejects("after one reject once the core resets have ended");
     expect_error_status("after the core resets");
 
     $display("reset_min: ring reset alone at 3 cycles, swept over one ring access");
@@ -2246,6 +2386,30 @@ module iser_sched_tb;
     wait_completions(previous + 4, "for a tag above 2047");
     expect_error_status("after failed retires");
 
+    // The second retire reads the tag right after the first has cleared it, in every buffer bank.
+    $display("errors: two retires of one task in adjacent cycles, in every buffer bank");
+    previous = work_requests;
+    open_connection(23, 24, 24, 24);
+    wait_work_requests(previous + 24, "for the double retires");
+    previous = completions_seen;
+    for (int b = 0; b < BUFFER_BANKS; b++) begin
+      tag = -1;
+      for (int t = b; t < TASKS && tag < 0; t += BUFFER_BANKS) begin
+        if (task_usable[t] && int'(task_info[t].entry.connection) == 23) tag = t;
+      end
+      if (tag < 0) begin
+        fail($sformatf("no task of connection 23 in buffer bank %0d", b));
+      end else begin
+        live = task_info[tag];
+        response_queue.push_back(retire_response(tag, RETIRE_OK));
+        response_queue.push_back(make_response(23, 1'b1, 1'b1, {21'd0, 11'(tag)}, 32'd0, 32'd0, live.stag));
+      end
+    end
+    wait_completions(previous + 2 * BUFFER_BANKS, "for two retires of one task");
+    for (int i = 0; i < 24 && task_of(23) >= 0; i++) response_queue.push_back(retire_response(task_of(23), RETIRE_OK));
+    drain("after the double retires");
+    expect_error_status("after two retires of one task");
+
     $display("errors: window updates");
     c = 24;
     response_queue.push_back(make_response(c, 1'b0, 1'b0, 32'hFFFF_FFFF, 32'd10, 32'd20, 32'd0));
@@ -2462,7 +2626,7 @@ module iser_sched_tb;
     int c;
     int x;
     int previous;
-    watchdog_edges = 24000;
+    watchdog_edges = 60000;
     $display("bank: reset and RUN");
     start_block(1'b1);
     host_order = HOST_IN_ORDER;
@@ -2539,6 +2703,8 @@ module iser_sched_tb;
     drain("after the flag cases");
 
     $display("bank: D operation with the R, C and H queues of its bank full");
+    set_window(3 + BANKS * 92, 32'h0000_0011, 32'h0000_0022, 32'h0000_0033);
+    ring_write(ADDRESS_STATE + 20'(4 * (3 + BANKS * 92) + 3), 32'h0000_0044);
     c = 3 + BANKS * 70;
     host_hold = 1'b1;
     open_connection(c, 1, 1, 1);
@@ -2555,12 +2721,18 @@ module iser_sched_tb;
     wait_work_requests(previous + 1, "in the flooded bank");
     if (last_dispatch_latency > 7) fail($sformatf("dispatch latency %0d with the bank's queues full", last_dispatch_latency));
     $display("bank: dispatch latency %0d with the bank's queues full", last_dispatch_latency);
+
+    // A ring read that waits for room in the H lane must stay a read.
+    ring_expect(ADDRESS_STATE + 20'(4 * (3 + BANKS * 92) + 0), "CmdSN read in the flooded bank");
+    ring_expect(ADDRESS_STATE + 20'(4 * (3 + BANKS * 92) + 3), "slots and pending read in the flooded bank");
+    if (response_queue.size() == 0) fail("flood over before the state reads");
     ring_write(ADDRESS_STATE + 20'(4 * (3 + BANKS * 90) + 0), 32'h0000_0055);
     ring_write(ADDRESS_ATTRIBUTE + 20'(3 + BANKS * 91), {7'd0, 1'b1, 24'h12_3456});
     host_hold = 1'b0;
     drain("after the flood");
     expect_state(3 + BANKS * 90, "after a ring write into the flooded bank");
     expect_state(3 + BANKS * 91, "after an attribute write into the flooded bank");
+    expect_state(3 + BANKS * 92, "after reads in the flooded bank");
 
     $display("bank: a doorbell among D operations and send completions");
     for (int i = 0; i < 16; i++) open_connection(5 + BANKS * i, 64, 64, 64);
@@ -2585,6 +2757,12 @@ module iser_sched_tb;
     picker_walk(1'b1);
     drain("after the picker walks");
     expect_error_status("after the picker walks");
+
+    // The walks leave every task tag in use, so the pick rounds start from a third reset.
+    $display("bank: reset for the pick rounds");
+    start_block(1'b1);
+    pick_rounds();
+    expect_error_status("after the pick rounds");
   endtask
 
   // R, C and H operations that change nothing, all into one bank at a time
@@ -2599,7 +2777,7 @@ module iser_sched_tb;
       for (int i = 0; i < LANE_TURN_ITEMS; i++) begin
         x = b + BANKS * (i % 40);
         response_queue.push_back(make_response(x, 1'b0, 1'b0, 32'hFFFF_FFFF, 32'd0, 32'hFFFF_FFFF, 32'd0));
-        send_queue.push_back(make_send(x, 0));
+        send_queue.push_back(make_send(b + BANKS * 41, 1 + i % 3));
         doorbell_queue.push_back(make_doorbell(x, 0));
       end
       wait_inputs_taken();
@@ -2614,6 +2792,10 @@ module iser_sched_tb;
         fail($sformatf("bank %0d: last response, send completion and doorbell taken %0d cycles apart (response %0d, send %0d, doorbell %0d)",
                        b, last - first, response_accept_edge, send_accept_edge, doorbell_accept_edge));
       end
+
+      // Every send completion counts once with its queue full after the reset. The counts repeat
+      // every three items, so that an item written over a waiting one changes the sum.
+      ring_expect(ADDRESS_STATE + 20'(4 * (b + BANKS * 41) + 3), $sformatf("slots after the lane turns of bank %0d", b));
     end
     $display("bank: lanes' last items at most %0d cycles apart", spread);
   endtask
@@ -2640,6 +2822,105 @@ module iser_sched_tb;
         fail($sformatf("word %0d alone in every tile: %0d fetches", word, fetch_total - previous));
       end
     end
+  endtask
+
+  // Three sets of connections: words 0 to 7 of every tile with class 1 in tiles 0 and 1, class 0
+  // in tiles 2 and 3 and mixed in the rest; two words of each group of 32 in class 1 in every tile;
+  // and words 10, 14 and on to 118 in class 0. Each round holds fetch_ready low behind one picked
+  // blocker, makes some of them ready, lets the flags settle and then takes the fetches, so that
+  // every pick of the round is judged.
+  task automatic pick_rounds();
+    int  mixed [$];
+    int  class_one [$];
+    int  class_zero [$];
+    int  chosen [$];
+    int  blocker;
+    int  previous;
+    int  waited;
+    int  judged;
+    int  c;
+    $display("bank: pick order over both classes");
+    judged = model.picks_judged;
+    host_hold = 1'b1;
+    host_order = HOST_IN_ORDER;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int word = 0; word < 8; word++) begin
+        c = word * BANKS + b;
+        mixed.push_back(c);
+        if (b < 2 || (b >= 4 && (word + b) % 2 == 1)) ring_write(ADDRESS_ATTRIBUTE + 20'(c), {7'd0, 1'b1, 24'(c)});
+      end
+      for (int group = 0; group < 4; group++) begin
+        for (int k = 0; k < 2; k++) begin
+          c = (32 * group + 9 + 11 * k) * BANKS + b;
+          class_one.push_back(c);
+          ring_write(ADDRESS_ATTRIBUTE + 20'(c), {7'd0, 1'b1, 24'(c)});
+        end
+      end
+      for (int word = 10; word < 120; word += 4) class_zero.push_back(word * BANKS + b);
+    end
+
+    for (int round = 0; round < PICK_ROUNDS; round++) begin
+      chosen.delete();
+      case (round % 6)
+        0: begin
+          chosen = mixed;
+          foreach (class_one[i]) chosen.push_back(class_one[i]);
+        end
+        1: chosen = class_one;
+        2: begin
+          foreach (class_one[i]) if (random.chance(50)) chosen.push_back(class_one[i]);
+          foreach (class_zero[i]) if (random.chance(25)) chosen.push_back(class_zero[i]);
+        end
+        3: foreach (mixed[i]) if (random.chance(30) || mixed[i] % BANKS == round % BANKS) chosen.push_back(mixed[i]);
+        4: chosen = class_zero;
+        default: begin
+          foreach (mixed[i]) if (random.chance(60)) chosen.push_back(mixed[i]);
+          foreach (class_one[i]) if (random.chance(60)) chosen.push_back(class_one[i]);
+          foreach (class_zero[i]) if (random.chance(20)) chosen.push_back(class_zero[i]);
+        end
+      endcase
+
+      // one picked blocker holds the fetch output
+      fetch_ready_percent = 0;
+      blocker = (120 + round % 8) * BANKS + round % BANKS;
+      open_connection(blocker, 1, 1, 2);
+      waited = 0;
+      while (fetch_valid !== 1'b1 && waited < 400) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (fetch_valid !== 1'b1) fail($sformatf("pick round %0d: blocker %0d not picked", round, blocker));
+
+      // open them in random order
+      for (int i = chosen.size() - 1; i > 0; i--) begin
+        int j;
+        j = random.below(i + 1);
+        c = chosen[i];
+        chosen[i] = chosen[j];
+        chosen[j] = c;
+      end
+      foreach (chosen[i]) open_connection(chosen[i], 1, 1, 2);
+      wait_inputs_taken();
+      wait_edges(PICK_SETTLE + 16);
+      previous = fetch_total;
+      fetch_ready_percent = round % 4 == 3 ? 50 : 100;
+      waited = 0;
+      while (fetch_total - previous < chosen.size() + 1 && waited < 3000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (fetch_total - previous != chosen.size() + 1) begin
+        fail($sformatf("pick round %0d: %0d fetches for %0d ready connections", round, fetch_total - previous, chosen.size() + 1));
+      end
+      $display("bank: pick round %0d, %0d connections ready, %0d picks judged", round, chosen.size(), model.picks_judged - judged);
+      host_hold = 1'b0;
+      drain($sformatf("after pick round %0d", round));
+      host_hold = 1'b1;
+    end
+    fetch_ready_percent = 100;
+    host_hold = 1'b0;
+    $display("bank: %0d picks of the pick rounds judged against the whole pick order", model.picks_judged - judged);
+    if (model.picks_judged - judged < PICK_JUDGED_MIN) fail($sformatf("only %0d picks judged in the pick rounds", model.picks_judged - judged));
   endtask
 
   task automatic run_test();
@@ -2686,6 +2967,8 @@ module iser_sched_tb;
       end
     join_none
     run_test();
+    $display("%0d picks, %0d judged against the whole pick order", model.picks, model.picks_judged);
+    $display("%0d task completions, longest wait %0d cycles", completions_seen, model.completion_wait_max);
     if (error_count == 0) begin
       $display("FIGURE cycles %0d", cycle);
       $display("BENCH PASS");

@@ -5,6 +5,7 @@ package scheduler_model;
   localparam int CONNECTIONS = iser_pkg::CONNECTIONS;
   localparam int PORT_CONNECTIONS = 2048;
   localparam int BANKS = CONNECTIONS / 128;
+  localparam int WORDS = 128;
   localparam int TASKS = 2048;
   localparam int BUFFER_BANKS = 8;
   localparam int COUNT_MAX = 4095;
@@ -16,6 +17,12 @@ package scheduler_model;
   localparam int RING_FORWARD_LATENCY = 1;
   localparam int RETIRE_RACE = 32;
   localparam int STALE_WINDOW = 40;
+
+  // Pick order. A connection whose flags changed within PICK_SETTLE edges may or may not be seen by
+  // a pick, and a tile granted within PICK_RECOMPUTE edges may be passed over while its winners are
+  // recomputed.
+  localparam int PICK_SETTLE = 64;
+  localparam int PICK_RECOMPUTE = 4;
 
   // ring framing and register map
   localparam logic [3:0]  RING_NODE = 4'h5;
@@ -256,6 +263,20 @@ package scheduler_model;
     stale_t      stale_entries [$];
     int          live_tags;
 
+    // pick order, with the pointers learnt from the picks since the last core reset
+    int          tile_pointer [BANKS][2];
+    int          class_pointer [2];
+    int          last_class;
+    longint      granted_edge [BANKS];
+    bit          seen_eligible [CONNECTIONS];
+    bit          seen_class [CONNECTIONS];
+    longint      changed_edge [CONNECTIONS];
+    longint      class_changed_edge [CONNECTIONS];
+    bit          changing [CONNECTIONS];
+    int          picks;
+    int          picks_judged;
+    longint      completion_wait_max;
+
     function new();
       for (int c = 0; c < CONNECTIONS; c++) begin
         attribute[c] = 32'd0;
@@ -264,6 +285,9 @@ package scheduler_model;
       error_status = '0;
       rejects = 0;
       next_epoch_id = 0;
+      picks = 0;
+      picks_judged = 0;
+      completion_wait_max = 0;
       core_reset(0);
     endfunction
 
@@ -295,6 +319,15 @@ package scheduler_model;
       completions.delete();
       stale_entries.delete();
       live_tags = 0;
+      forget_pointers();
+      for (int b = 0; b < BANKS; b++) granted_edge[b] = -NEVER;
+      for (int c = 0; c < CONNECTIONS; c++) begin
+        seen_eligible[c] = 1'b0;
+        seen_class[c] = 1'b0;
+        changed_edge[c] = now;
+        class_changed_edge[c] = now;
+        changing[c] = 1'b0;
+      end
     endfunction
 
     function void ring_reset();
@@ -511,6 +544,7 @@ package scheduler_model;
         if (completions[i].beat === beat) begin
           completion = completions[i];
           completions.delete(i);
+          if (now - completion.accepted > completion_wait_max) completion_wait_max = now - completion.accepted;
           if (completion.epoch_id >= 0) begin
             for (int k = 0; k < history[completion.tag].size(); k++) begin
               if (history[completion.tag][k].id == completion.epoch_id && history[completion.tag][k].to_hi > now) begin
@@ -554,6 +588,132 @@ package scheduler_model;
         if (dispatches[i].accepted < accepted + CHECK_LATENCY) return 1'b1;
       end
       return 1'b0;
+    endfunction
+
+    // pick order
+    function void forget_pointers();
+      for (int b = 0; b < BANKS; b++) begin
+        tile_pointer[b][0] = -1;
+        tile_pointer[b][1] = -1;
+      end
+      class_pointer[0] = -1;
+      class_pointer[1] = -1;
+      last_class = -1;
+    endfunction
+
+    // record when the eligibility or class of a connection last changed
+    function void note_state(int c, longint now);
+      bit now_eligible;
+      now_eligible = eligible(c);
+      if (now_eligible != seen_eligible[c] || class_bit[c] != seen_class[c]) changed_edge[c] = now;
+      if (class_bit[c] != seen_class[c]) class_changed_edge[c] = now;
+      seen_eligible[c] = now_eligible;
+      seen_class[c] = class_bit[c];
+    endfunction
+
+    // A ring write can change the flags before its reply reaches the bench, so the connection stays
+    // unsettled from its request until PICK_SETTLE edges after the reply.
+    function void begin_change(int c);
+      changing[c] = 1'b1;
+    endfunction
+
+    function void end_change(int c, longint now);
+      changing[c] = 1'b0;
+      changed_edge[c] = now;
+      class_changed_edge[c] = now;
+      note_state(c, now);
+    endfunction
+
+    function bit settled_candidate(int c, int class_index, longint now);
+      return !changing[c] && now - changed_edge[c] >= PICK_SETTLE && eligible(c) && class_bit[c] == class_index[0];
+    endfunction
+
+    // a settled eligible connection of one class in a tile, or -1
+    function int tile_offer(int tile, int class_index, longint now);
+      for (int word = 0; word < WORDS; word++) begin
+        if (settled_candidate(word * BANKS + tile, class_index, now)) return word * BANKS + tile;
+      end
+      return -1;
+    endfunction
+
+    // Judge one pick, made at edge now, against round robin in the tile, round robin over the tiles
+    // of its class and class alternation; returns an empty string when it may be the next pick.
+    function string judge_pick(int c, longint now);
+      int    tile;
+      int    word;
+      int    class_index;
+      int    previous;
+      int    count;
+      int    other;
+      bit    judged;
+      string message;
+      tile = c % BANKS;
+      word = c / BANKS;
+      class_index = int'(class_bit[c]);
+      picks++;
+      if (changing[c] || now - class_changed_edge[c] < PICK_SETTLE) begin
+        forget_pointers();
+        granted_edge[tile] = now;
+        return "";
+      end
+      judged = 1'b1;
+      message = "";
+
+      // next word of the class after the tile's last pick
+      previous = tile_pointer[tile][class_index];
+      if (previous < 0) begin
+        judged = 1'b0;
+      end else begin
+        count = (word - previous - 1 + WORDS) % WORDS;
+        for (int step = 1; step <= count && message == ""; step++) begin
+          int passed;
+          passed = ((previous + step) % WORDS) * BANKS + tile;
+          if (settled_candidate(passed, class_index, now)) begin
+            message = $sformatf("pick of connection %0d (class %0d) passes over connection %0d, next in its tile after connection %0d",
+                                c, class_index, passed, previous * BANKS + tile);
+          end
+        end
+      end
+
+      // next tile of the class after its last pick
+      previous = class_pointer[class_index];
+      if (previous < 0) begin
+        judged = 1'b0;
+      end else if (message == "") begin
+        count = (tile - previous - 1 + BANKS) % BANKS;
+        for (int step = 1; step <= count && message == ""; step++) begin
+          int passed_tile;
+          int offer;
+          passed_tile = (previous + step) % BANKS;
+          offer = tile_offer(passed_tile, class_index, now);
+          if (offer >= 0 && now - granted_edge[passed_tile] > PICK_RECOMPUTE) begin
+            message = $sformatf("pick of connection %0d (class %0d, tile %0d) passes over tile %0d with connection %0d, next after tile %0d",
+                                c, class_index, tile, passed_tile, offer, previous);
+          end
+        end
+      end
+
+      // the other class, if it has a connection ready
+      if (last_class < 0) begin
+        judged = 1'b0;
+      end else if (message == "" && last_class == class_index) begin
+        other = 1 - class_index;
+        for (int b = 0; b < BANKS && message == ""; b++) begin
+          int offer;
+          offer = tile_offer(b, other, now);
+          if (offer >= 0 && now - granted_edge[b] > PICK_RECOMPUTE) begin
+            message = $sformatf("class %0d picked twice running (connection %0d) while connection %0d of class %0d is ready",
+                                class_index, c, offer, other);
+          end
+        end
+      end
+
+      tile_pointer[tile][class_index] = word;
+      class_pointer[class_index] = tile;
+      last_class = class_index;
+      granted_edge[tile] = now;
+      if (judged && message == "") picks_judged++;
+      return message;
     endfunction
 
     // ring access to a state field
