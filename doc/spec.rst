@@ -496,16 +496,20 @@ flags are clock-gated in groups of 32 connections (64 gates at 2,048), and each 
 the OR of any update in its group, the reset and the sweep, so the reset and the sweep reach every
 flag.
 
-Each tile keeps, in a register, its next round-robin winner per class among its eligible
-connections. A pick sets B in the tile, and the tile's winner is recomputed before the next pick,
-so a connection is never picked twice for one fetch.
+Each tile keeps per class the word of its last pick (word 127 after a reset) and offers, in a
+register, the first eligible connection of that class after it, in ascending word order with
+wrap-around. A flag change reaches the tile's offer within 3 cycles after S4. A pick sets B in the
+tile, and the granted tile withdraws both of its offers at the grant and takes no part in the
+picks made within 4 cycles of it, so a connection is never picked twice for one fetch.
 
 Central picker
 --------------
 
-The central picker makes one pick every two cycles. It chooses a class, alternating the classes
-while both have an eligible connection and taking the only class that has one otherwise, and then
-makes a round-robin choice among the tiles' winners of that class. With connections interleaved
+The central picker makes one pick every two cycles. It keeps per class the tile of its last pick
+(the last tile after a reset). It takes the class other than its last pick's when tiles offer both
+(class 0 first after a reset), otherwise the offered class, and within the class the first
+offering tile after its pointer. A class whose only offers come from a tile granted within the
+last 4 cycles is therefore passed over for that pick. With connections interleaved
 over the banks, this visits the connections of a class in ascending order when all are eligible.
 The pick sets B and issues a fetch request for the connection, and a pick waits while
 ``fetch_ready`` is low. No pick is made while the core is in reset or sweeping.

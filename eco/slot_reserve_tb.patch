@@ -1,6 +1,6 @@
 --- a/tb/scheduler_model.sv
 +++ b/tb/scheduler_model.sv
-@@ -10,6 +10,9 @@
+@@ -11,6 +11,9 @@
    localparam int COUNT_MAX = 4095;
    localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
  
@@ -10,7 +10,7 @@
    // fixed latencies in clk edges
    localparam int CHECK_LATENCY = 5;
    localparam int RX_LATENCY = 2;
-@@ -303,7 +306,7 @@
+@@ -336,7 +339,7 @@
      endfunction
  
      function bit eligible(int c);
@@ -21,7 +21,7 @@
      // doorbell; returns 1 when pending saturated
 --- a/tb/iser_sched_tb.sv
 +++ b/tb/iser_sched_tb.sv
-@@ -1371,10 +1371,10 @@
+@@ -1396,10 +1396,10 @@
      if (set_run) ring_write(ADDRESS_CONTROL, 32'd1);
    endtask
  
@@ -34,7 +34,7 @@
      for (int left = pending; left > 0; left -= 255) doorbell_queue.push_back(make_doorbell(c, left > 255 ? 255 : left));
      if (window > 1) begin
        max_cmdsn = model.cmdsn[c] + 32'(window - 1);
-@@ -1549,6 +1549,102 @@
+@@ -1574,6 +1574,102 @@
      $display("FIGURE check_latency_max %0d", check_latency_max);
    endtask
  
@@ -137,16 +137,16 @@
    // dispatch and responses on ascending connections in phase
    task automatic test_phase();
      longint start;
-@@ -1841,7 +1937,7 @@
-     previous = fetch_total;
-     for (int c = 0; c < CONNECTIONS; c++) fetch_count[c] = 0;
-     for (int c = 0; c < CONNECTIONS; c++) begin
--      send_queue.push_back(make_send(c, 1));
-+      send_queue.push_back(make_send(c, 1 + SLOT_RESERVE));
-       doorbell_queue.push_back(make_doorbell(c, 1));
-     end
-     dispatch_bound = 400;
-@@ -2523,7 +2619,7 @@
+@@ -1953,7 +2049,7 @@
+     for (int step = 0; step < 2; step++) begin
+       for (int c = 0; c < CONNECTIONS; c++) begin
+         if ((step == 1) == (last == 1)) doorbell_queue.push_back(make_doorbell(c, 1));
+-        if ((step == 1) == (last == 2)) send_queue.push_back(make_send(c, 1));
++        if ((step == 1) == (last == 2)) send_queue.push_back(make_send(c, 1 + SLOT_RESERVE));
+         if ((step == 1) == (last == 3)) begin
+           response_queue.push_back(make_response(c, 1'b0, 1'b0, 32'hFFFF_FFFF, model.cmdsn[c], model.cmdsn[c], 32'd0));
+         end
+@@ -2687,7 +2783,7 @@
  
      $display("bank: flags follow the word");
      c = 506;
@@ -155,7 +155,7 @@
      wait_inputs_taken();
      wait_edges(50);
      expect_fetches(c, 0, 0, "nothing pending");
-@@ -2645,7 +2741,10 @@
+@@ -2926,7 +3022,10 @@
    task automatic run_test();
      case (test_name)
        "workload": test_workload();

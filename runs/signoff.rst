@@ -120,3 +120,68 @@ Not run
 
 No run has covered the shift mode's crossings (the command searches only the functional mode),
 and the DRC deck ran on 128 of the die's 640 windows, as the command draws them.
+
+Run 4, whole, on layout P, from a fresh clone
+---------------------------------------------
+
+``make signoff-base SIGNOFF_ARGS=--record`` in a fresh clone of commit adbf602, with ``build/``
+linked to a new empty folder: synthesis, the flow to GDS, the hand-off views, the project's own
+checks (flow check, target check, layout checks, scan shift, four-state reset, equivalence), then
+``signoff run signoff/iser_sched.toml --record``. It took 1 h 41 min of wall time (the timing
+audit about 80 minutes of it) and exited 0. Layout P came out identical to the one built in the
+working checkout (same DEF checksum). ``runs/signoff.csv`` is the file that this run wrote.
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 60 s
+   PASS  placement    4 of 4 items passed, 76 s
+   PASS  structure    7 of 7 items passed, 106 s
+   PASS  design       14 of 14 items passed, 125 s
+   PASS  grid         7 of 7 items passed, 159 s
+   PASS  bench        16 of 16 items passed, 226 s
+   PASS  crossings    9 of 9 items passed, 293 s
+   PASS  equiv        6 of 6 items passed, 329 s
+   PASS  coverage     5 of 5 items passed, 341 s
+   PASS  lvs          7 of 7 items passed, 642 s
+   PASS  electrical   13 of 13 items passed, 847 s
+   PASS  parasitics   3 of 3 items passed, 853 s
+   PASS  macros       15 of 15 items passed, 856 s
+   PASS  slack        36 of 36 items passed, 880 s
+   PASS  corners      11 of 11 items passed, 882 s
+   PASS  rtl          6 of 6 items passed, 1052 s
+   PASS  gatesim      24 of 24 items passed, 1057 s
+   PASS  power        4 of 4 items passed, 1475 s
+   PASS  drc          3 of 3 items passed, 1590 s
+   PASS  mutants      2 of 2 items passed, 1698 s
+   PASS  ir           2 of 2 items passed, 1767 s
+   PASS  routing      6 of 6 items passed, 1943 s
+   PASS  exceptions   3 of 3 items passed, 5727 s
+   PASS  constrained  19 of 19 items passed, 5728 s
+   PASS  clocks       16 of 16 items passed, 5728 s
+   PASS  sdc          23 of 23 items passed, 5732 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   SIGNOFF PASS iser_sched: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+   faults, record
+
+Items from ``report.json``:
+
+.. code-block:: text
+
+   setup/func/SS   0.053264 ns, check_data[10] to u_task_engine.check_unit.check_bank[7]$_DFF_P_/D
+   hold/func/FF    0.002484 ns
+   slew/func/TT    27.276 ps (at most 60), 0 of 30546 pins over
+   port_skew/func/SS/clk  0.023628 ns (at most 0.04), 0 of 2855 port registers over
+   drop/VDD        1.2133 % (at most 2)
+   drop/VSS        1.2404 % (at most 2)
+   total power     100.8 mW on the run test=workload, mode func, corner TT
+   mutants         29 of 30 all, 20 of 20 control
+   coverage        98.826 % of lines, 98.493 % of branches
+
+The lock check was not applicable in the clone, since the clone has no locked limits beside it.
+In the working checkout ``signoff run signoff/iser_sched.toml --only lock`` compares the project
+with them. The bench of that run is the one of commit adbf602, before the pick-order judge of
+commit f973321. The later bench was judged by ``--only bench,coverage`` and the mutant draws in
+``tb/README.rst``.
