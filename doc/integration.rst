@@ -9,7 +9,8 @@ layout with two metal-only changes made from spare cells. The ports, beat layout
 are specified in ``interface.rst``.
 
 The figures below are measured on run P, the base layout of record (``runs/closure.rst``), unless
-a figure names another run. The block is not signed off, and ``README.rst`` lists what is open.
+a figure names another run. The base is signed off (run 4 of ``runs/signoff.rst``), stepping B
+is not, and ``README.rst`` lists what is open.
 
 Outline and pins
 ================
@@ -116,11 +117,11 @@ each net, each modelled as nine points on the M9 straps of its own net. VDD bump
 2.7 um north-east onto VSS straps. Your bumps must be at this pitch or closer, or a grid above M9
 must feed the straps as densely.
 
-The sign-off IR check on run L gave a static drop of 1.18% on VDD (8.29 mV) and 1.31% on VSS
-(9.2 mV) against the limit of 2%, at the 102 mW of the workload run at TT (``runs/signoff.rst``).
-It has not been repeated on run P, whose grid is the same. The bumps are ideal sources in this
-figure. Your drop from the package to the bumps adds to it. If the chip holds 2% per rail
-overall, the chip's own share is at most 0.82% on VDD and 0.69% on VSS.
+The sign-off IR check on run P (run 4 of ``runs/signoff.rst``) gave a static drop of 1.21% on VDD
+(8.49 mV) and 1.24% on VSS (8.68 mV) against the limit of 2%, at the 100.8 mW of the workload
+run at TT. The bumps are ideal sources in this figure. Your drop from the package to the bumps
+adds to it. If the chip holds 2% per rail overall, the chip's own share is at most 0.79% on VDD
+and 0.76% on VSS.
 
 Port budgets and timing views
 =============================
