@@ -1,0 +1,107 @@
+Stepping B on layout P
+======================
+
+Stepping B is built by ``flow/stepping_b.tcl`` from the routed base database of run P, for each
+variant (``slot_reserve``, ``sticky_reject``, ``both``). The figures below are from
+``build/stepping_b/VARIANT/final/stepping_b.log`` of the working checkout and of the fresh clone
+used for run 4 of ``signoff.rst``, which gave the same results.
+
+ECO stage
+---------
+
+.. code-block:: text
+
+   stepping_b:   sticky_reject SDFHx1_ASAP7_75t_R spare_76_110_flop0
+   stepping_b: 39 pins rewired
+   stepping_b: against the base, 0 cells added, 0 removed, 0 resized, 0 moved
+   stepping_b: 38 touched nets to reroute
+   stepping_b: 0 router DRC violations
+   stepping_b: after the change, setup 51.0 ps (base 51.0), hold 5.1 ps (base 5.1)
+   stepping_b: PASS, wrote build/stepping_b/both/final/iser_sched.odb
+
+Slot reserve ties one OR input in each of the 8 ``slot_check`` copies to the nearest spare group's
+tie-low net and takes no gate. In banks 0 and 5 the repair had merged the OR into a larger gate
+(``remap21595`` pin C and ``remap21510`` pin B on run P), which the script finds by tracing back
+from the D pin of ``s4_slot``, not by name. Sticky reject takes 9 spare gates and the ring_clk
+spare flop ``spare_76_110_flop0``, which stays in chain 15. ``doc/spec.rst`` (Spare cells taken)
+lists them.
+
+Checks of the project
+---------------------
+
+==========================================  ===========================================================
+Check                                       Result on layout P
+==========================================  ===========================================================
+``make stepping-b-equivalence``             EQUIVALENT (exit 0) for all three variants, strict, with
+                                            scan_en held at 0
+``make stepping-b-scan-shift``              PASS, 16 chains shift 256 bits each, 0 mismatches
+``make stepping-b-xprop``                   XPROP PASS, 4 of 4 runs
+``make compare-gds``                        PASS, 48 layers compared, none below M1 differs
+``make read-views-b``                       PASS: LEF and Liberty at SS, TT and FF as a macro, netlist
+                                            with SPEF and SDC of both modes in timing
+==========================================  ===========================================================
+
+``scripts/compare_gds_layers.py`` was seen to fail on a copy of the base GDS with one INVx1 moved
+by 0.216 um: "12 layers below M1 differ: 1/0 well, 2/0 fin, 7/0 Gate, ... 18/0 V0, 88/0 SDT,
+100/0 BOUNDARY" (exit 1). On base against stepping B only M2 to M7 and V1 to V6 differ.
+
+Sign-off
+--------
+
+The first whole run (``make signoff-b`` in the fresh clone) failed ``design``:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 268 s
+           fail bench/runs: 14 runs (at most 12)
+
+The bench patches had added the runs ``+test=slot_reserve`` and ``+test=sticky_reject`` to the
+twelve of the base, and the sign-off bench allows twelve. The cases now run inside the phase and
+window runs, each from a reset of both domains (commit 7184511). That run was stopped.
+
+The second whole run was started beside the timing audit of the base run 4, to fit the time left.
+The machine's memory ran out 9 minutes in, during its timing step, and the run was ended by the
+kernel's out-of-memory killer, which had been told to take it before the base run. A whole run
+after the base run (about 90 minutes) did not fit the session, so the command was then run on
+stepping B in two parts, on the same layout and configuration: every check but the timing audit,
+and the timing audit alone (``sdc``, ``constrained``, ``exceptions``, ``clocks``).
+
+Both parts were started from the fresh clone at commit 7184511 (bench patches before their
+rebase onto the pick-order bench), the first with ``-j 2`` beside the second. At the time of this
+record (04:08, 80 minutes in) the first part had given:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 50 s
+   PASS  structure    7 of 7 items passed, 88 s
+   PASS  grid         7 of 7 items passed, 203 s
+   PASS  design       14 of 14 items passed, 249 s
+   PASS  lvs          7 of 7 items passed, 498 s
+   PASS  placement    4 of 4 items passed, 798 s
+   PASS  crossings    9 of 9 items passed, 986 s
+   PASS  frozen       10 of 10 items passed, 1227 s
+   PASS  equiv        6 of 6 items passed, 1488 s
+   PASS  macros       15 of 15 items passed, 3293 s
+   PASS  power        4 of 4 items passed, 3610 s
+   PASS  parasitics   3 of 3 items passed, 3822 s
+   PASS  electrical   13 of 13 items passed, 3833 s
+   PASS  slack        36 of 36 items passed, 3843 s
+   PASS  corners      11 of 11 items passed, 3843 s
+   PASS  rtl          6 of 6 items passed, 4049 s
+   PASS  ir           2 of 2 items passed, 4157 s
+   PASS  coverage     5 of 5 items passed, 4295 s
+   PASS  bench        16 of 16 items passed, 4298 s
+   PASS  routing      6 of 6 items passed, 4843 s
+
+``gatesim``, ``mutants``, ``drc`` and the goals had not reported, and the timing audit had traced
+736 of 2,825 port groups of its second pass. Neither part had ended, so stepping B has no verdict
+of the sign-off command. The frozen check confirms on the layout what the ECO stage printed: no
+cell added, removed, resized or moved, and nothing changed below M1 or above M7. The worst ends in the
+slack check's reports are +53.2 ps of setup at SS and +2.5 ps of hold at FF, as on the base.
+
+The rebased bench patches (commit affa5ee) were judged separately with
+``signoff run signoff/iser_sched_b.toml --only design,bench`` in a clean copy: 14 of 14 and 16 of
+16 items.
