@@ -581,8 +581,9 @@ The ring carries 32-bit words on ``ring_clk``. A frame is a header and a data wo
 ring cycles. A frame for another node, or any reply frame, is forwarded unchanged one ring cycle
 later. A request frame for this node (node 5) is taken off the ring and answered by one reply
 frame. The ring master keeps at most one access outstanding on the whole ring and waits for its
-reply. A request that arrives while one is served is answered with an error reply after the current
-reply, and the access being served is not disturbed.
+reply. A request for this node that arrives while one is served is answered at once with an error
+reply in the two slots of its own frame, so that reply leaves ahead of the reply of the access being
+served, which is not disturbed.
 
 The ID, error status and reject counter registers are in the ring domain (``ring_node``). The
 control register (RUN), the sweep status, the connection state and the attributes are in the core
