@@ -37,7 +37,8 @@ views-b: $(foreach corner,ss tt ff,$(STEPPING_B_VIEWS)/$(DESIGN)_$(corner).lib) 
 	$(STEPPING_B_VIEWS)/$(DESIGN)_shift.sdc $(STEPPING_B_VIEWS)/$(DESIGN).gds
 
 # Read each view back in a fresh session: the abstract with each corner's Liberty as a macro,
-# and the netlist with its SPEF and the SDC of each mode in timing.
+# and the netlist with its SPEF and the SDC of each mode in timing. Then check that each
+# clock-to-output arc is slowest at SS and fastest at FF.
 # $(call read_back,VIEW_DIR)
 define read_back
 @mkdir -p $(1)/read_back
@@ -48,8 +49,9 @@ done; \
 for mode in func shift; do \
     $(call run_read_views,$(1),timing,$$mode,$(1)/read_back/timing_$$mode.log) || failed=1; \
 done; \
+python3 scripts/check_view_corners.py $(1) > $(1)/read_back/corners.log 2>&1 || failed=1; \
 echo "read-views: $(1)"; \
-grep -h -E '^read_views: (PASS|FAIL)' $(1)/read_back/*.log; \
+grep -h -E '^(read_views|check_view_corners): (PASS|FAIL)' $(1)/read_back/*.log; \
 exit $$failed
 endef
 
