@@ -137,7 +137,7 @@
    // dispatch and responses on ascending connections in phase
    task automatic test_phase();
      longint start;
-@@ -1953,7 +2049,7 @@
+@@ -1959,7 +2055,7 @@
      for (int step = 0; step < 2; step++) begin
        for (int c = 0; c < CONNECTIONS; c++) begin
          if ((step == 1) == (last == 1)) doorbell_queue.push_back(make_doorbell(c, 1));
@@ -146,7 +146,7 @@
          if ((step == 1) == (last == 3)) begin
            response_queue.push_back(make_response(c, 1'b0, 1'b0, 32'hFFFF_FFFF, model.cmdsn[c], model.cmdsn[c], 32'd0));
          end
-@@ -2687,7 +2783,7 @@
+@@ -2693,7 +2789,7 @@
  
      $display("bank: flags follow the word");
      c = 506;
@@ -155,7 +155,7 @@
      wait_inputs_taken();
      wait_edges(50);
      expect_fetches(c, 0, 0, "nothing pending");
-@@ -2926,7 +3022,10 @@
+@@ -2932,7 +3028,10 @@
    task automatic run_test();
      case (test_name)
        "workload": test_workload();

@@ -32,7 +32,7 @@
          end
          verdict_log[head.number] = verdict_data;
          judge_verdict(head.check, head.accepted, verdict_data);
-@@ -2046,6 +2046,7 @@
+@@ -2052,6 +2052,7 @@
          if (value < rejects_seen || value > rejects_seen + 32'(issued)) begin
            fail($sformatf("reject counter went from %0d to %0d over %0d rejected checks raced by core resets", rejects_seen, value, issued));
          end
@@ -40,7 +40,7 @@
          rejects_seen = value;
          model.rejects = int'(value);
          issued = 0;
-@@ -2228,6 +2229,320 @@
+@@ -2234,6 +2235,320 @@
      expect_error_status("after the checks");
    endtask
  
@@ -361,7 +361,7 @@
    // random traffic with collisions, back-pressure, wrap and errors
    task automatic test_random();
      int          c;
-@@ -2934,7 +3249,10 @@
+@@ -2940,7 +3255,10 @@
        "ring": test_ring();
        "random": test_random();
        "errors": test_errors();

@@ -1802,7 +1802,7 @@ module iser_sched_tb;
     longint      issued;
     int          old_count;
     int          sweep_errors;
-    watchdog_edges = 60000;
+    watchdog_edges = 160000;
     $display("reset_core: reset and RUN");
     start_block(1'b1);
 
@@ -1926,6 +1926,12 @@ module iser_sched_tb;
     every_connection(2, "with a slot last");
     drain("after a slot last");
     retire_all();
+    // Give the other three quarters class 1 too, so that the class flag of every connection is
+    // judged at 1 in a pass. Class 0 is then empty, and a flag stuck at 0 gets an early pick.
+    $display("reset_core: class 1 written on every other connection");
+    for (int c = 0; c < CONNECTIONS; c++) begin
+      if ((c / BANKS) % 4 != (c % BANKS) % 4) ring_write(ADDRESS_ATTRIBUTE + 20'(c), {7'd0, 1'b1, 24'(random.next())});
+    end
     every_connection(3, "with the window last");
     drain("after traffic on every connection");
     expect_error_status("after traffic on every connection");
