@@ -233,7 +233,11 @@ Hand-off views
 ``make views-b`` those of stepping B (variant ``both``) into ``build/stepping_b/both/views/``
 (``Makefile``, ``scripts/views.mk``). ``make read-views`` and ``make read-views-b`` read each set
 back in fresh sessions, the LEF with each corner's Liberty as the one macro of an empty top, and
-the netlist with its SPEF under the SDC of each mode. Both sets passed on run P.
+the netlist with its SPEF under the SDC of each mode, and then check that every clocked output of
+the Liberty views is slowest at SS and fastest at FF (``scripts/check_view_corners.py``). Both sets
+read back on run P. The corner check, added after that read-back, passed on both sets of the
+fresh-clone build of commit 8a8b933, with 1,302 clocked outputs each (SS 627 to 956 ps, FF 303 to
+478 ps at the largest slew and load of the tables).
 
 ===========================  ===============  ================================================
 Files                        View             Read back on run P
