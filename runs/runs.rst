@@ -35,6 +35,7 @@ Run                                         Stage reached   WNS (ps)  TNS (ps)  
 `Closure`_ O, missed ends only              final           +50.9     0.0        +0.4       61 edges     0      5,432 hold buffers
 `Closure`_ O2, ECO keeps 3 ps               final           +50.9     0.0        +3.3       61 edges     0      5,448 hold buffers
 `Closure`_ P, ECO keeps 5 ps                final           +51.0     0.0        +5.1       61 edges     0      5,529 hold buffers
+`Stepping B`_ on P, both changes            final           +51.0     0.0        +5.1       n/a          0      0 cells changed, 38 nets rerouted
 ==========================================  ==============  ========  =========  =========  ===========  =====  ===============================
 
 .. _First synthesis: first_synthesis.rst
@@ -42,7 +43,9 @@ Run                                         Stage reached   WNS (ps)  TNS (ps)  
 .. _Placement at 1,024: placement_1024.rst
 .. _Clock tree and routing: clock_and_route.rst
 .. _Closure: closure.rst
+.. _Stepping B: stepping_b.rst
 
-The sign-off runs on layouts J, K and L are recorded in `Sign-off`_.
+The sign-off runs on layouts J, K, L and P are recorded in `Sign-off`_, and those of stepping B in
+`Stepping B`_.
 
 .. _Sign-off: signoff.rst

@@ -105,3 +105,72 @@ slack check's reports are +53.2 ps of setup at SS and +2.5 ps of hold at FF, as 
 The rebased bench patches (commit affa5ee) were judged separately with
 ``signoff run signoff/iser_sched_b.toml --only design,bench`` in a clean copy: 14 of 14 and 16 of
 16 items.
+
+Whole run
+---------
+
+``make signoff-b SIGNOFF_ARGS=--record`` ran in a fresh clone of commit 8a8b933, beside the
+locked limits. A first ``make signoff`` there had rebuilt layout P and its views from an empty
+``build/`` (DEF checksum identical to the working checkout's) and run the base checks, and then
+stopped at the sign-off command, which refuses ``--record`` together with ``--release``.
+``make signoff-b`` then built the three variants, ran the project's checks of stepping B and
+then ``signoff run signoff/iser_sched_b.toml --record``, alone on the machine. It took 1 h 49 min
+of wall time (the sign-off command 1 h 43 min, its timing audit most of that) and exited 0. The
+stepping B rows of ``runs/signoff.csv`` are the ones that this run wrote.
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 82 s
+   PASS  size         2 of 2 items passed, 97 s
+   PASS  structure    7 of 7 items passed, 134 s
+   PASS  grid         7 of 7 items passed, 151 s
+   PASS  design       14 of 14 items passed, 220 s
+   PASS  bench        16 of 16 items passed, 407 s
+   PASS  frozen       10 of 10 items passed, 531 s
+   PASS  coverage     5 of 5 items passed, 532 s
+   PASS  equiv        6 of 6 items passed, 725 s
+   PASS  lvs          7 of 7 items passed, 783 s
+   PASS  crossings    9 of 9 items passed, 827 s
+   PASS  electrical   13 of 13 items passed, 939 s
+   PASS  parasitics   3 of 3 items passed, 939 s
+   PASS  slack        36 of 36 items passed, 948 s
+   PASS  corners      11 of 11 items passed, 948 s
+   PASS  macros       15 of 15 items passed, 1131 s
+   PASS  rtl          6 of 6 items passed, 1294 s
+   PASS  gatesim      24 of 24 items passed, 1343 s
+   PASS  power        4 of 4 items passed, 1660 s
+   PASS  drc          3 of 3 items passed, 1701 s
+   PASS  mutants      2 of 2 items passed, 1876 s
+   PASS  ir           2 of 2 items passed, 1957 s
+   PASS  routing      6 of 6 items passed, 2018 s
+   PASS  exceptions   3 of 3 items passed, 6156 s
+   PASS  clocks       16 of 16 items passed, 6157 s
+   PASS  constrained  19 of 19 items passed, 6158 s
+   PASS  sdc          23 of 23 items passed, 6161 s
+   PASS  goals        11 of 11 items passed, 0 s
+   SIGNOFF PASS iser_sched_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Items from ``report.json``:
+
+.. code-block:: text
+
+   setup/func/SS   0.053212 ns, check_data[10] to u_task_engine.check_unit.check_bank[7]$_DFF_P_/D
+   hold/func/FF    0.002486 ns
+   slew/func/TT    27.276 ps (at most 60), 0 of 30546 pins over
+   port_skew/func/SS/clk  0.023623 ns (at most 0.04), 0 of 2855 port registers over
+   drop/VDD        1.2126 % (at most 2)
+   drop/VSS        1.24 % (at most 2)
+   total power     100.6 mW on the run test=workload, mode func, corner TT
+   mutants         29 of 30 all, 20 of 20 control
+   coverage        98.83 % of lines, 98.499 % of branches
+   frozen          0 changes in placement, base layers, outline, pins, ports, clock tree, V7 to M9
+   goals           cells added, removed, resized and moved 0 (at most 0); die 63,087 um2
+
+Before the command, the project's checks of stepping B printed ``equivalence: PASS`` for each
+variant, ``scan_shift: PASS, 16 chains shift 256 bits each``, ``XPROP PASS: 4 of 4 runs``,
+``compare_gds_layers: PASS  48 layers compared, none below M1 differs`` and ``read_views: PASS``
+for the three corners as a macro and both modes in timing, on both view sets. The bench of this
+run is the one of commit 8a8b933. The later bench (commit 947eee1, class 1 on every connection in
+``reset_core``) was judged on stepping B with ``--only design,bench``: 14 of 14 and 16 of 16
+items.
