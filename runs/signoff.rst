@@ -185,3 +185,102 @@ In the working checkout ``signoff run signoff/iser_sched.toml --only lock`` comp
 with them. The bench of that run is the one of commit adbf602, before the pick-order judge of
 commit f973321. The later bench was judged by ``--only bench,coverage`` and the mutant draws in
 ``tb/README.rst``.
+
+Run 5, release, both revisions, from a fresh clone
+--------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit 04e48fc, beside the locked
+limits and with ``build/`` linked to a new empty folder: synthesis, the flow to GDS, the views and
+every script of the project for the base, then ``signoff run signoff/iser_sched.toml --release``,
+then the stepping B variants, their scripts and ``signoff run signoff/iser_sched_b.toml
+--release``. The release bars compare the figures with ``runs/signoff.csv`` (the ``record``
+check) and allow no open item of the command. A first attempt with ``--record --release``
+stopped at once with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it
+in a run of your own``, so the stepping B figures were recorded by its whole run
+(``stepping_b.rst``) before this one. Layout P came out identical again (DEF checksum 71febd20).
+
+The base:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 37 s
+   PASS  placement    4 of 4 items passed, 50 s
+   PASS  structure    7 of 7 items passed, 82 s
+   PASS  design       14 of 14 items passed, 88 s
+   PASS  grid         7 of 7 items passed, 98 s
+   PASS  bench        16 of 16 items passed, 180 s
+   PASS  equiv        6 of 6 items passed, 222 s
+   PASS  coverage     5 of 5 items passed, 249 s
+   PASS  lvs          7 of 7 items passed, 445 s
+   PASS  electrical   13 of 13 items passed, 564 s
+   PASS  parasitics   3 of 3 items passed, 566 s
+   PASS  corners      11 of 11 items passed, 574 s
+   PASS  slack        36 of 36 items passed, 575 s
+   PASS  crossings    9 of 9 items passed, 615 s
+   PASS  macros       15 of 15 items passed, 667 s
+   PASS  rtl          6 of 6 items passed, 676 s
+   PASS  gatesim      24 of 24 items passed, 730 s
+   PASS  power        4 of 4 items passed, 963 s
+   PASS  drc          3 of 3 items passed, 1077 s
+   PASS  ir           2 of 2 items passed, 1150 s
+   PASS  routing      6 of 6 items passed, 1200 s
+   PASS  mutants      2 of 2 items passed, 1203 s
+   PASS  exceptions   3 of 3 items passed, 4545 s
+   PASS  clocks       16 of 16 items passed, 4547 s
+   PASS  constrained  19 of 19 items passed, 4547 s
+   PASS  sdc          23 of 23 items passed, 4549 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS iser_sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every recorded figure equals the one of run 4 (setup +53.264 ps, hold +2.484 ps, 100.79 mW,
+20,076 um2 of cells, 1.1246e6 um of wire). The bench of this run is the one of commit 947eee1,
+with class 1 on every connection in ``reset_core``, and still gave 29 of 30 and 20 of 20 mutants
+and 98.826% of lines and 98.493% of branches.
+
+Stepping B, in the same run, after its project checks (``equivalence: PASS`` for the three
+variants, ``scan_shift: PASS, 16 chains shift 256 bits each``, ``XPROP PASS: 4 of 4 runs``,
+``compare_gds_layers: PASS  48 layers compared, none below M1 differs``, ``read_views: PASS`` for
+every view and ``check_view_corners: PASS`` on both view sets):
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 75 s
+   PASS  size         2 of 2 items passed, 77 s
+   PASS  structure    7 of 7 items passed, 100 s
+   PASS  grid         7 of 7 items passed, 116 s
+   PASS  design       14 of 14 items passed, 274 s
+   PASS  bench        16 of 16 items passed, 316 s
+   PASS  frozen       10 of 10 items passed, 373 s
+   PASS  equiv        6 of 6 items passed, 384 s
+   PASS  coverage     5 of 5 items passed, 393 s
+   PASS  lvs          7 of 7 items passed, 542 s
+   PASS  parasitics   3 of 3 items passed, 551 s
+   PASS  electrical   13 of 13 items passed, 551 s
+   PASS  slack        36 of 36 items passed, 557 s
+   PASS  corners      11 of 11 items passed, 557 s
+   PASS  crossings    9 of 9 items passed, 769 s
+   PASS  rtl          6 of 6 items passed, 828 s
+   PASS  macros       15 of 15 items passed, 918 s
+   PASS  gatesim      24 of 24 items passed, 928 s
+   PASS  power        4 of 4 items passed, 1051 s
+   PASS  drc          3 of 3 items passed, 1215 s
+   PASS  routing      6 of 6 items passed, 1240 s
+   PASS  ir           2 of 2 items passed, 1317 s
+   PASS  mutants      2 of 2 items passed, 1361 s
+   PASS  exceptions   3 of 3 items passed, 4609 s
+   PASS  constrained  19 of 19 items passed, 4610 s
+   PASS  clocks       16 of 16 items passed, 4610 s
+   PASS  sdc          23 of 23 items passed, 4620 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS iser_sched_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal those of the whole stepping B run (setup +53.212 ps, hold +2.486 ps,
+100.6 mW, IR drop 1.21% and 1.24%, 29 of 30 and 20 of 20 mutants, 98.83% of lines and 98.499% of
+branches). The make target exited 0 after 2 h 42 min of wall time, the base sign-off command
+taking 1 h 16 min and that of stepping B 1 h 17 min. Both configurations therefore pass the
+release bars. The command does not judge the project's own pending row (draw 3 of mutants at 25 of
+30), which stays open (``signoff/pending``).
