@@ -118,3 +118,12 @@ max = 6
 [[goal]]
 figure = "die_area_um2"
 max = 63100
+
+# power recovery for release 1.1: the sustained workload at TT, no growth in cell area
+[[goal]]
+figure = "power_mw"
+max = 92.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 20100
