@@ -39,3 +39,21 @@ stepping-b-equivalence: stepping-b-layout stepping-b-reference
 	        || status=1; \
 	done; \
 	exit $$status
+
+# An RTL change against the RTL of a released commit: the synthesized netlist of the current RTL
+# against the word-level reference of the released one, register by register, with each clock gate
+# of either side read as the enable of its flops.
+RTL_BASE ?= 04e48fc
+RTL_BASE_DIR ?= build/rtl_$(RTL_BASE)
+
+.PHONY: rtl-equivalence
+
+$(RTL_BASE_DIR)/synth/synth.v:
+	@rm -rf $(RTL_BASE_DIR) && mkdir -p $(RTL_BASE_DIR)/synth
+	git archive $(RTL_BASE) rtl | tar -x -C $(RTL_BASE_DIR)
+	$(call run_synthesis,$(DESIGN),$(RTL_BASE_DIR)/rtl/iser_pkg.sv $$(ls $(RTL_BASE_DIR)/rtl/*.sv | grep -v iser_pkg | sort | tr '\n' ' '),$(FUNC_SDC),$(RTL_BASE_DIR)/synth)
+
+rtl-equivalence: $(BUILD)/synth/synth.v $(RTL_BASE_DIR)/synth/synth.v
+	@echo "equivalence: the RTL against that of $(RTL_BASE)"
+	@EQ_TEMPLATE=tools/eqcheck/rtl_change.yaml.in EQ_TIE_SCAN=0 \
+	    $(call equivalence_job,$(BUILD)/synth/synth.v,$(RTL_BASE_DIR)/synth,$(BUILD)/rtl_equivalence,)

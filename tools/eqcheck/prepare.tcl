@@ -5,6 +5,10 @@ set synthesis_dir $::env(EQ_SYNTHESIS)
 set reference $synthesis_dir/words.v
 set scan_outputs {scan_out}
 set template [file join [file dirname [info script]] job.yaml.in]
+if {[info exists ::env(EQ_TEMPLATE)] && $::env(EQ_TEMPLATE) ne ""} {
+    set template $::env(EQ_TEMPLATE)
+}
+set tie_scan [expr {![info exists ::env(EQ_TIE_SCAN)] || $::env(EQ_TIE_SCAN)}]
 
 proc fail {message} {
     puts "equivalence: $message"
@@ -106,10 +110,12 @@ if {[info exists ::env(EQ_REGISTER_NAMES)] && $::env(EQ_REGISTER_NAMES) ne ""} {
 # Tie every scan input pin low in the copy. The job holds scan_en at 0, so no flop reads SI and
 # nothing that the check covers changes, but the spare flops, which feed only the chains, are
 # then read by nothing and need no partner in the reference.
-set tied [regsub -all {\.SI\([^()]*\)} $text {.SI(1'b0)} text]
-puts "equivalence: tied $tied scan inputs low"
-if {$tied == 0} {
-    fail "no scan flops in $netlist"
+if {$tie_scan} {
+    set tied [regsub -all {\.SI\([^()]*\)} $text {.SI(1'b0)} text]
+    puts "equivalence: tied $tied scan inputs low"
+    if {$tied == 0} {
+        fail "no scan flops in $netlist"
+    }
 }
 write_text $input_dir/netlist.v $text
 
