@@ -112,14 +112,25 @@ module buffer_bank
     retire_access.bad = retire_bad;
   end
 
-  // a dispatch access and a retire read can arrive together; the dispatch access goes first
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (push_dispatch && write_pointer == POINTER_BITS'(i)) begin
-        queue[i] <= dispatch_access;
-      end else if (push_retire && retire_pointer == POINTER_BITS'(i)) begin
-        queue[i] <= retire_access;
-      end
+  // Gate each entry on its own write. A dispatch access and a retire read can arrive together,
+  // and the dispatch access goes first.
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : gen_entry
+    logic dispatch_here;
+    logic retire_here;
+    logic entry_clk;
+
+    assign dispatch_here = push_dispatch && write_pointer == POINTER_BITS'(entry);
+    assign retire_here = push_retire && retire_pointer == POINTER_BITS'(entry);
+
+    clock_gate entry_gate (
+      .clk(clk),
+      .enable(dispatch_here || retire_here),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue[entry] <= dispatch_here ? dispatch_access : retire_access;
     end
   end
 
@@ -292,11 +303,26 @@ module buffer_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int row = 0; row < 16; row++) begin
+  // gate each row of flags on its set and clear, the reset included
+  for (genvar row = 0; row < 16; row++) begin : gen_row
+    logic        row_clk;
+    logic [15:0] row_next;
+
+    clock_gate row_gate (
+      .clk(clk),
+      .enable(set_row[row] || clear_row[row]),
+      .test_enable(scan_en),
+      .gated_clk(row_clk)
+    );
+
+    always_comb begin
       for (int column = 0; column < 16; column++) begin
-        valid[row*16+column] <= (valid[row*16+column] && !(clear_row[row] && clear_column[column])) || (set_row[row] && set_column[column]);
+        row_next[column] = (valid[row*16+column] && !(clear_row[row] && clear_column[column])) || (set_row[row] && set_column[column]);
       end
+    end
+
+    always_ff @(posedge row_clk) begin
+      valid[row*16 +: 16] <= row_next;
     end
   end
 

@@ -4,6 +4,7 @@ module tag_allocator
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
 
   // offered tag and the offer of the next cycle
   output logic [TAG_BITS-1:0]       offer_tag,
@@ -76,12 +77,26 @@ module tag_allocator
       end
     end
 
-    // update the free map
-    always_ff @(posedge clk) begin
-      for (int row = 0; row < GROUPS; row++) begin
+    // update the free map, each row gated on its take and release, the reset included
+    for (genvar row = 0; row < GROUPS; row++) begin : gen_row
+      logic                  row_clk;
+      logic [GROUP_SIZE-1:0] row_next;
+
+      clock_gate row_gate (
+        .clk(clk),
+        .enable(take_row[row] || free_row[row]),
+        .test_enable(scan_en),
+        .gated_clk(row_clk)
+      );
+
+      always_comb begin
         for (int column = 0; column < GROUP_SIZE; column++) begin
-          free_map[bank][row*GROUP_SIZE+column] <= (free_map[bank][row*GROUP_SIZE+column] && !(take_row[row] && take_column[column])) || (free_row[row] && free_column[column]);
+          row_next[column] = (free_map[bank][row*GROUP_SIZE+column] && !(take_row[row] && take_column[column])) || (free_row[row] && free_column[column]);
         end
+      end
+
+      always_ff @(posedge row_clk) begin
+        free_map[bank][row*GROUP_SIZE +: GROUP_SIZE] <= row_next;
       end
     end
 

@@ -99,6 +99,7 @@ module task_engine
   tag_allocator allocator (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .offer_tag(offer_tag),
     .offer_key(offer_key),
     .next_valid(next_valid),
