@@ -16,9 +16,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core for the cells as placed, not as synthesized: the scan swap grows every
-# DFFHQN to its SDFH twin, and the spares, port buffers and repair come on top. The height is
-# a multiple of 2.16 um, where rows (0.27 um) and the M4 tracks of the macro pins (0.048 um) meet.
+# Estimate the utilization of the fixed outline for the cells as placed: the scan swap grows every
+# DFFHQN to its SDFH twin, and spares (2.5%) and repair (8%) come on top.
 set row_height 0.27
 set site_width 0.054
 set scan_growth 0.0
@@ -29,12 +28,10 @@ foreach inst [$block getInsts] {
         set scan_growth [expr {$scan_growth + double([$twin getWidth] - [$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
 }
-set placed_cell_area [expr {($cell_area + $scan_growth) * (1.0 + $spare_share) + $cell_area * $repair_allowance}]
-set core_area [expr {($placed_cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {2.16 * round(sqrt($core_area / $core_aspect) / 2.16)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
-puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, placed cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" \
-    $cell_area $scan_growth $placed_cell_area $macro_area $core_width $core_height]
+set placed_cell_area [expr {($cell_area + $scan_growth) * 1.025 + $cell_area * 0.08}]
+puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, placed cells about %.0f um2, macros %.0f um2, core %.3f x %.3f um, about %.1f%% utilized" \
+    $cell_area $scan_growth $placed_cell_area $macro_area $core_width $core_height \
+    [expr {100.0 * ($placed_cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -die_area "0 0 $core_width $core_height" -core_area "0 0 $core_width $core_height" -site $site
 source $platform_dir/openRoad/make_tracks.tcl

@@ -87,6 +87,10 @@ if {[llength $unmapped] > 0} {
     exit 1
 }
 
+# Read the constraints again. Rebuilding a flop drops the crossing exceptions that name it
+# (set_max_delay and the hold set_false_path), and this reads them onto the scan flops.
+read_sdc $sdc_file
+
 # save
 write_db $stage_dir/iser_sched.odb
 write_def $stage_dir/iser_sched.def

@@ -12,14 +12,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQNx3_* DFFLQ* DFFASRH
 # constraints of the functional mode with scan_en free, read by every stage
 set sdc_file constraints/iser_sched_flow.sdc
 
-# floorplan: (cells + macros) / core and the core's width over its height
-set core_utilization 0.58
-set core_aspect 1.6
-
-# floorplan: cell area added after synthesis, as shares of it
-# Repair covers the port buffers, taps and the setup repair's upsizing.
-set spare_share 0.025
-set repair_allowance 0.08
+# floorplan: the outline, fixed at RTL freeze from 58% utilization of the placed design at 1.6:1
+# Later netlists keep it, so that pins, macros and grid stay where they were signed off.
+set core_width 317.466
+set core_height 198.720
 
 # floorplan: macro channels and row keep-outs (um)
 set bank_channel 26.0

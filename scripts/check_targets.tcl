@@ -86,7 +86,7 @@ measure utilization {
     }
     set share [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
     target utilization [expr {$share >= 50.0 && $share <= 66.0}] \
-        [format "%.1f%% of the core, cells, taps and macros (58%% planned, 50%% to 66%%)" $share]
+        [format "%.1f%% of the core, cells, taps and macros (58%% at RTL freeze, 50%% to 66%%)" $share]
 }
 
 # measure the outline
@@ -103,11 +103,11 @@ measure aspect_ratio {
 set settings [interp create]
 measure settings {
     $settings eval [list source $flow_dir/settings.tcl]
-    set utilization_setting [$settings eval {set core_utilization}]
-    set aspect_setting [$settings eval {set core_aspect}]
+    set width_setting [$settings eval {set core_width}]
+    set height_setting [$settings eval {set core_height}]
     set halo_setting [$settings eval {set macro_halo}]
-    target settings [expr {$utilization_setting == 0.58 && $aspect_setting == 1.6 && $halo_setting > 0}] \
-        "core_utilization $utilization_setting (0.58), core_aspect $aspect_setting (1.6), macro_halo $halo_setting um"
+    target settings [expr {$width_setting == 317.466 && $height_setting == 198.720 && $halo_setting > 0}] \
+        "core_width $width_setting um (317.466), core_height $height_setting um (198.720), macro_halo $halo_setting um"
 }
 
 # Return each macro's keep-out as {x0 y0 x1 y1 name}: its own halo, else the row halo of the settings.

@@ -2,9 +2,11 @@
 
 set design_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/iser_sched/detail_place/iser_sched.odb"}]
 
-# The outline is fixed at 58% on the placed design at RTL freeze, held here to within a point.
+# The outline was fixed at RTL freeze, at 58.0% of the placed design. Later netlists keep it, so
+# the check holds the outline and reports the utilization, which may only fall below the plan.
+set core_width 317.466
+set core_height 198.720
 set planned_percent 58.0
-set lowest_percent 57.0
 set highest_percent 59.0
 
 # Print the verdict with its figure and stop.
@@ -53,9 +55,12 @@ if {$unplaced > 0} {
     finish 0 "not measured: $unplaced instances are not placed"
 }
 
-# judge (cells + macros) / core, with the taps among the cells
+# judge the outline, then (cells + macros) / core, with the taps among the cells
+set width [expr {[$core dx] / double($dbu)}]
+set height [expr {[$core dy] / double($dbu)}]
 set used [expr {[dict get $areas macros] + [dict get $areas cells] + [dict get $areas taps]}]
 set share [expr {100.0 * $used / $core_area}]
-finish [expr {$share >= $lowest_percent && $share <= $highest_percent}] \
-    [format "%.1f%% of the core in cells, taps and macros (%.0f%% planned, %.0f%% to %.0f%%)" $share \
-    $planned_percent $lowest_percent $highest_percent]
+set outline_kept [expr {abs($width - $core_width) < 0.001 && abs($height - $core_height) < 0.001}]
+finish [expr {$outline_kept && $share <= $highest_percent}] \
+    [format "core %.3f x %.3f um (fixed %.3f x %.3f), %.1f%% of the core in cells, taps and macros (%.0f%% at RTL freeze, at most %.0f%%)" \
+    $width $height $core_width $core_height $share $planned_percent $highest_percent]
