@@ -93,7 +93,18 @@ module buffer_bank
   logic                    push_write;
 
   assign head_valid = count != '0;
-  assign head = queue[read_pointer];
+
+  // Read the head through a mux of the entries alone. The pointer wraps at the last entry, so
+  // its upper codes never occur; they select the entries below, as the netlist of release 1.0 does.
+  always_comb begin
+    head = queue[0];
+    for (int code = 1; code < 2 ** POINTER_BITS; code++) begin
+      if (read_pointer == POINTER_BITS'(code)) begin
+        head = queue[code < QUEUE_DEPTH ? code : code - (2 ** POINTER_BITS - QUEUE_DEPTH)];
+      end
+    end
+  end
+
   assign check_hit = check_valid;
   assign serve = head_valid && !check_hit;
   assign push_dispatch = dispatch_valid;
