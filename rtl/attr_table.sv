@@ -4,6 +4,7 @@ module attr_table
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   // dispatch reads
   input  logic                 read_valid,
@@ -39,12 +40,21 @@ module attr_table
   logic [31:0]          ring_wdata;
   logic                 ring_accept;
   logic                 ring_issue;
+  logic                 access_clk;
 
   assign a_access_ready = !ring_busy && !rst_local;
   assign ring_accept = a_access_valid && a_access_ready;
   assign ring_issue = ring_waiting && !read_valid;
 
-  always_ff @(posedge clk) begin
+  // gate the held access on every change of its state, the reset included
+  clock_gate ring_gate (
+    .clk(clk),
+    .enable(rst_local || ring_accept || ring_issue || a_access_done),
+    .test_enable(scan_en),
+    .gated_clk(access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (rst_local) begin
       ring_busy <= 1'b0;
       ring_waiting <= 1'b0;
@@ -62,7 +72,7 @@ module attr_table
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (ring_accept) begin
       ring_write <= a_access_write;
       ring_conn <= a_access_conn;
@@ -149,10 +159,17 @@ module attr_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_dispatch || read_ring) begin
-      read_data <= read_write ? 32'd0 : macro_data[read_select];
-    end
+  logic read_clk;
+
+  clock_gate read_gate (
+    .clk(clk),
+    .enable(read_dispatch || read_ring),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= read_write ? 32'd0 : macro_data[read_select];
   end
 
   assign a_access_rdata = read_data;

@@ -200,11 +200,19 @@ module dispatch
     qp_index[2] <= qp_index[1];
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < INFLIGHT; slot++) begin
-      if (attr_read_done && qp_index[2] == INDEX_BITS'(slot)) begin
-        slot_qp[slot] <= attr_read_data[23:0];
-      end
+  // gate each slot's QP number on its attribute word
+  for (genvar slot = 0; slot < INFLIGHT; slot++) begin : gen_qp
+    logic qp_clk;
+
+    clock_gate qp_gate (
+      .clk(clk),
+      .enable(attr_read_done && qp_index[2] == INDEX_BITS'(slot)),
+      .test_enable(scan_en),
+      .gated_clk(qp_clk)
+    );
+
+    always_ff @(posedge qp_clk) begin
+      slot_qp[slot] <= attr_read_data[23:0];
     end
   end
 
@@ -402,13 +410,31 @@ module dispatch
     for (int bank = 0; bank < BUFFER_BANKS; bank++) begin
       if (rst_local) begin
         write_busy[bank] <= 1'b0;
-        cancel_busy[bank] <= 1'b0;
       end else begin
         if (desc_live && offer_tag[2:0] == 3'(bank)) begin
           write_busy[bank] <= 1'b1;
         end else if (write_issued[bank]) begin
           write_busy[bank] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // gate the cancel flags, which change only on a failed D operation
+  logic cancel_clk;
+
+  clock_gate cancel_gate (
+    .clk(clk),
+    .enable(rst_local || head_cancel || cancel_popped != '0),
+    .test_enable(scan_en),
+    .gated_clk(cancel_clk)
+  );
+
+  always_ff @(posedge cancel_clk) begin
+    for (int bank = 0; bank < BUFFER_BANKS; bank++) begin
+      if (rst_local) begin
+        cancel_busy[bank] <= 1'b0;
+      end else begin
         if (head_cancel && head_tag[2:0] == 3'(bank)) begin
           cancel_busy[bank] <= 1'b1;
         end else if (cancel_popped[bank]) begin

@@ -137,11 +137,19 @@ module response
   assign r_valid = r_count != '0;
   assign r_pop = r_valid && r_ready;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < R_DEPTH; i++) begin
-      if (rsp_taken && r_write == R_POINTER_BITS'(i)) begin
-        r_queue[i] <= r_new;
-      end
+  // gate each entry on its own write
+  for (genvar entry = 0; entry < R_DEPTH; entry++) begin : gen_r_entry
+    logic entry_clk;
+
+    clock_gate entry_gate (
+      .clk(clk),
+      .enable(rsp_taken && r_write == R_POINTER_BITS'(entry)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      r_queue[entry] <= r_new;
     end
   end
 
@@ -195,15 +203,22 @@ module response
 
   for (genvar index = 0; index < CONTEXTS; index++) begin : gen_context
     logic       context_clk;
+    logic       result_clk;
+    logic       state_clk;
     context_t   stored;
+    logic       claim;
+    logic       free_next;
+    logic       done_next;
     logic       arrived;
     logic       allocated;
     logic       conn_match;
     logic [7:0] key;
 
+    assign claim = alloc && new_id == index;
+
     clock_gate context_gate (
       .clk(clk),
-      .enable(alloc && new_id == index),
+      .enable(claim),
       .test_enable(scan_en),
       .gated_clk(context_clk)
     );
@@ -234,16 +249,31 @@ module response
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (arrived) begin
-        task_key[index] <= key;
-        stored_allocated <= allocated;
-        stored_conn_match <= conn_match;
-      end
+    // store the bank's result
+    clock_gate result_gate (
+      .clk(clk),
+      .enable(arrived),
+      .test_enable(scan_en),
+      .gated_clk(result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      task_key[index] <= key;
+      stored_allocated <= allocated;
+      stored_conn_match <= conn_match;
     end
 
+    // The state gate opens for the whole time that the context is shown, not only on the
+    // transfer, to keep the ready pin out of the enable.
+    clock_gate state_gate (
+      .clk(clk),
+      .enable(rst_local || claim || arrived_last || showing[index]),
+      .test_enable(scan_en),
+      .gated_clk(state_clk)
+    );
+
     // judge the retire in the cycle after its result arrived
-    always_ff @(posedge clk) begin
+    always_ff @(posedge state_clk) begin
       if (arrived_last) begin
         if (!stored_allocated) begin
           outcome[index] <= OUTCOME_NOT_ALLOCATED[1:0];
@@ -257,23 +287,36 @@ module response
       end
     end
 
+    always_comb begin
+      free_next = free_ids[index];
+      done_next = done[index];
+      if (rst_local) begin
+        free_next = 1'b1;
+        done_next = 1'b0;
+      end else begin
+        if (claim) begin
+          free_next = 1'b0;
+        end else if (transfer && showing[index]) begin
+          free_next = 1'b1;
+        end
+        if (arrived_last) begin
+          done_next = 1'b1;
+        end else if (transfer && showing[index]) begin
+          done_next = 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge state_clk) begin
+      free_ids[index] <= free_next;
+      done[index] <= done_next;
+    end
+
     always_ff @(posedge clk) begin
       if (rst_local) begin
         arrived_last <= 1'b0;
-        free_ids[index] <= 1'b1;
-        done[index] <= 1'b0;
       end else begin
         arrived_last <= arrived;
-        if (alloc && new_id == index) begin
-          free_ids[index] <= 1'b0;
-        end else if (transfer && showing[index]) begin
-          free_ids[index] <= 1'b1;
-        end
-        if (arrived_last) begin
-          done[index] <= 1'b1;
-        end else if (transfer && showing[index]) begin
-          done[index] <= 1'b0;
-        end
       end
     end
   end
@@ -296,12 +339,25 @@ module response
     retire_bad <= rsp_itt[31:TAG_BITS] != '0;
   end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < BUFFER_BANKS; bank++) begin
+  // gate each bank's credit on its retire, its pop and the reset
+  for (genvar bank = 0; bank < BUFFER_BANKS; bank++) begin : gen_credit
+    logic credit_clk;
+    logic retire_here;
+
+    assign retire_here = alloc && rsp_itt[2:0] == 3'(bank);
+
+    clock_gate credit_gate (
+      .clk(clk),
+      .enable(rst_local || retire_here || retire_popped[bank]),
+      .test_enable(scan_en),
+      .gated_clk(credit_clk)
+    );
+
+    always_ff @(posedge credit_clk) begin
       if (rst_local) begin
         credit[bank] <= CREDIT_BITS'(RETIRE_CREDITS);
       end else begin
-        case ({alloc && rsp_itt[2:0] == 3'(bank), retire_popped[bank]})
+        case ({retire_here, retire_popped[bank]})
           2'b10: credit[bank] <= credit[bank] - 1'b1;
           2'b01: credit[bank] <= credit[bank] + 1'b1;
           default: credit[bank] <= credit[bank];
@@ -396,13 +452,28 @@ module response
     if (rst_local) begin
       task_cpl_tvalid <= 1'b0;
       showing <= '0;
-      after_last <= '0;
     end else if (advance) begin
       task_cpl_tvalid <= candidates != '0;
       showing <= pick;
-      if (load) begin
-        after_last <= ~(pick | (pick - 1'b1));
-      end
+    end
+  end
+
+  // The round-robin pointer is gated on any finished context rather than on the load, to keep
+  // the ready pin out of the enable.
+  logic after_clk;
+
+  clock_gate after_gate (
+    .clk(clk),
+    .enable(rst_local || candidates != '0),
+    .test_enable(scan_en),
+    .gated_clk(after_clk)
+  );
+
+  always_ff @(posedge after_clk) begin
+    if (rst_local) begin
+      after_last <= '0;
+    end else if (load) begin
+      after_last <= ~(pick | (pick - 1'b1));
     end
   end
 

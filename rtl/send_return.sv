@@ -6,6 +6,7 @@ module send_return
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic                 sweep_done,
   input  logic                 run,
 
@@ -76,11 +77,19 @@ module send_return
   assign c_valid = count != '0;
   assign pop = c_valid && c_ready;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < C_DEPTH; i++) begin
-      if (send_live && write_pointer == POINTER_BITS'(i)) begin
-        queue[i] <= send_new;
-      end
+  // gate each entry on its own write
+  for (genvar entry = 0; entry < C_DEPTH; entry++) begin : gen_entry
+    logic entry_clk;
+
+    clock_gate entry_gate (
+      .clk(clk),
+      .enable(send_live && write_pointer == POINTER_BITS'(entry)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue[entry] <= send_new;
     end
   end
 

@@ -118,6 +118,7 @@ module task_engine
   attr_table attributes (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .read_valid(attr_read_valid),
     .read_conn(attr_read_conn),
     .read_done(attr_read_done),
@@ -241,6 +242,7 @@ module task_engine
   ) slot_returner (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .sweep_done(sweep_done),
     .run(run),
     .send_cpl_valid(send_cpl_valid),
