@@ -387,6 +387,7 @@ module bank_tile
   tile_picker local_pick (
     .clk(clk),
     .rst(tile_rst),
+    .scan_en(scan_en),
     .pending(pending),
     .window(window),
     .slot(slot),

@@ -10,6 +10,7 @@ module tile_picker
 ) (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
   input  logic [WORDS-1:0]          pending,
   input  logic [WORDS-1:0]          window,
   input  logic [WORDS-1:0]          slot,
@@ -143,22 +144,57 @@ module tile_picker
     end
   end
 
-  // A granted tile drops both winners, because its busy flag is set only at this edge
-  always_ff @(posedge clk) begin
+  // Reload the pointers only at the reset and on a grant to this tile
+  logic pointer_clock;
+
+  clock_gate pointer_gate (
+    .clk(clk),
+    .enable(rst | grant_valid),
+    .test_enable(scan_en),
+    .gated_clk(pointer_clock)
+  );
+
+  always_ff @(posedge pointer_clock) begin
     if (rst) begin
-      winner_valid <= '0;
       pointer[0] <= '1;
       pointer[1] <= '1;
     end else if (grant_valid) begin
-      winner_valid <= '0;
       pointer[grant_class] <= grant_index;
-    end else begin
-      winner_valid[held_class] <= held_valid & next_found;
     end
   end
 
-  always_ff @(posedge clk) begin
-    winner_index[held_class] <= next_index;
+  // Gate each class's winner on its own search cycle. A granted tile drops both winners,
+  // because its busy flag is set only at this edge, so the grant and the reset also open both gates.
+  for (genvar class_index = 0; class_index < 2; class_index++) begin : gen_winner
+    logic                 winner_clock;
+    logic                 searched;
+    logic                 valid_next;
+    logic [WORD_BITS-1:0] index_next;
+
+    assign searched = held_class == 1'(class_index);
+
+    clock_gate winner_gate (
+      .clk(clk),
+      .enable(rst | grant_valid | searched),
+      .test_enable(scan_en),
+      .gated_clk(winner_clock)
+    );
+
+    always_comb begin
+      if (rst || grant_valid) begin
+        valid_next = 1'b0;
+      end else if (searched) begin
+        valid_next = held_valid & next_found;
+      end else begin
+        valid_next = winner_valid[class_index];
+      end
+      index_next = searched ? next_index : winner_index[class_index];
+    end
+
+    always_ff @(posedge winner_clock) begin
+      winner_valid[class_index +: 1] <= valid_next;
+      winner_index[class_index] <= index_next;
+    end
   end
 
 endmodule
