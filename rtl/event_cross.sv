@@ -4,6 +4,7 @@ module event_cross
 (
   input  logic       clk,
   input  logic       rst,
+  input  logic       scan_en,
   input  logic       stale_event,
   input  logic       retire_fail_event,
   input  logic       reject_event,
@@ -29,6 +30,8 @@ module event_cross
   logic [4:0] incoming;
   logic [7:0] reject_base;
   logic [4:0] error_base;
+  logic       collected;
+  logic       arriving;
   logic       send;
 
   // register the unit resets
@@ -70,12 +73,24 @@ module event_cross
   );
 
   // send when the handshake is idle and something has been collected
-  assign send = !event_request && !acknowledge_seen && (reject_total != 8'd0 || error_total != 5'd0);
+  assign collected = reject_total != 8'd0 || error_total != 5'd0;
+  assign arriving = reject_seen || incoming != 5'd0;
+  assign send = !event_request && !acknowledge_seen && collected;
   assign reject_base = send ? 8'd0 : reject_total;
   assign error_base = send ? 5'd0 : error_total;
 
-  // collect rejects, holding at 255 until sent
-  always_ff @(posedge clk) begin
+  // Collect rejects, holding at 255 until sent. The totals change only while an event arrives
+  // or something is collected, and at the reset.
+  logic total_clock;
+
+  clock_gate total_gate (
+    .clk(clk),
+    .enable(unit_rst | arriving | collected),
+    .test_enable(scan_en),
+    .gated_clk(total_clock)
+  );
+
+  always_ff @(posedge total_clock) begin
     if (unit_rst) begin
       reject_total <= 8'd0;
       error_total <= 5'd0;
@@ -102,7 +117,16 @@ module event_cross
 
   // hold the message
   // These registers take no reset, because the ring half may be sampling them while this half is reset.
-  always_ff @(posedge clk) begin
+  logic message_clock;
+
+  clock_gate message_gate (
+    .clk(clk),
+    .enable(send),
+    .test_enable(scan_en),
+    .gated_clk(message_clock)
+  );
+
+  always_ff @(posedge message_clock) begin
     if (send) begin
       event_count <= reject_total;
       event_bits <= error_total;

@@ -263,6 +263,7 @@ module iser_sched (
     .clk(clk),
     .rst(core_rst),
     .cross_rst(core_cross_rst),
+    .scan_en(scan_en),
     .sweep_done(sweep_done),
     .run(run),
     .access_request(access_request),
@@ -293,6 +294,7 @@ module iser_sched (
   event_cross u_event_cross (
     .clk(clk),
     .rst(core_cross_rst),
+    .scan_en(scan_en),
     .stale_event(stale_event),
     .retire_fail_event(retire_fail_event),
     .reject_event(reject_event),

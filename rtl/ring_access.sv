@@ -5,6 +5,7 @@ module ring_access
   input  logic        clk,
   input  logic        rst,
   input  logic        cross_rst,
+  input  logic        scan_en,
   input  logic        sweep_done,
   output logic        run,
 
@@ -107,7 +108,16 @@ module ring_access
   end
 
   // hold the reply while acknowledged
-  always_ff @(posedge clk) begin
+  logic reply_clock;
+
+  clock_gate reply_gate (
+    .clk(clk),
+    .enable(result_valid & serving),
+    .test_enable(scan_en),
+    .gated_clk(reply_clock)
+  );
+
+  always_ff @(posedge reply_clock) begin
     if (result_valid && serving) begin
       access_error <= result_error;
       access_rdata <= result_rdata;
@@ -115,7 +125,16 @@ module ring_access
   end
 
   // capture the held request
-  always_ff @(posedge clk) begin
+  logic command_clock;
+
+  clock_gate command_gate (
+    .clk(clk),
+    .enable(start),
+    .test_enable(scan_en),
+    .gated_clk(command_clock)
+  );
+
+  always_ff @(posedge command_clock) begin
     if (start) begin
       command_write <= access_write;
       command_address <= access_address;
@@ -234,8 +253,18 @@ module ring_access
     endcase
   end
 
-  // drive the unit requests from registers
-  always_ff @(posedge clk) begin
+  // Drive the unit requests from registers. The gate opens for the whole attribute access,
+  // which keeps the attribute unit's done pulse off the enable.
+  logic request_clock;
+
+  clock_gate request_gate (
+    .clk(clk),
+    .enable(state == DECODE || state == ATTR_ACCESS),
+    .test_enable(scan_en),
+    .gated_clk(request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
     if (state == DECODE) begin
       s_access_write <= command_write;
       s_access_field <= {1'b0, command_address[1:0]};
