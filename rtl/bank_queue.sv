@@ -26,8 +26,18 @@ module bank_queue
   logic [WORD_BITS-1:0] entry_address [DEPTH];
   logic [WIDTH-1:0]     entry_payload [DEPTH];
 
-  // pointers and fill count
-  always_ff @(posedge clk) begin
+  // Gate the pointers and the count on a push, the reset or a held entry. The held entry stands
+  // in for the pop, to keep the bank's queue choice off the clock gate.
+  logic pointer_clock;
+
+  clock_gate pointer_gate (
+    .clk(clk),
+    .enable(rst | push_valid | head_valid),
+    .test_enable(scan_en),
+    .gated_clk(pointer_clock)
+  );
+
+  always_ff @(posedge pointer_clock) begin
     if (rst) begin
       write_slot <= '0;
       head_slot <= '0;

@@ -31,7 +31,16 @@ module forward_cam
   logic [WIDTH-1:0] entry_word [ENTRIES];
 
   // advance the ring on every write
-  always_ff @(posedge clk) begin
+  logic ring_clock;
+
+  clock_gate ring_gate (
+    .clk(clk),
+    .enable(rst | write_valid),
+    .test_enable(scan_en),
+    .gated_clk(ring_clock)
+  );
+
+  always_ff @(posedge ring_clock) begin
     if (rst) begin
       pointer <= ENTRIES'(1);
       valid <= '0;

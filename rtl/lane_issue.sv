@@ -122,9 +122,19 @@ module lane_issue
     skid_payload <= in_payload;
   end
 
-  // count credits
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < BANKS; bank++) begin
+  // Count credits with one gate per bank. The enable takes the head's bank without its credit
+  // check, to keep the credit select off the clock gate.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : gen_credit
+    logic credit_clock;
+
+    clock_gate credit_gate (
+      .clk(clk),
+      .enable(unit_rst | (main_valid & (main_bank == BANK_BITS'(bank))) | credit_return[bank]),
+      .test_enable(scan_en),
+      .gated_clk(credit_clock)
+    );
+
+    always_ff @(posedge credit_clock) begin
       if (unit_rst) begin
         credit[bank] <= CREDIT_BITS'(DEPTH);
       end else begin
