@@ -75,6 +75,7 @@ module bank_field
   sweep_control sweep (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .sweep_valid(sweep_valid),
     .sweep_address(sweep_address),
     .sweep_done(sweep_done)
@@ -89,6 +90,7 @@ module bank_field
   doorbell_intake doorbells (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .enable(sweep_done & run),
     .doorbell_valid(doorbell_valid),
     .doorbell_ready(doorbell_ready),
@@ -262,6 +264,7 @@ module bank_field
   picker fetch_pick (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .run(run),
     .winner_valid(winner_valid),
     .winner_index(winner_index),

@@ -4,6 +4,7 @@ module doorbell_intake
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic                 enable,
 
   // doorbell port
@@ -55,6 +56,20 @@ module doorbell_intake
       out_connection <= skid_valid ? skid_connection : doorbell_data[CONN_BITS-1:0];
       out_count <= skid_valid ? skid_count : doorbell_data[23:16];
     end
+  end
+
+  // Gate the skid register while the port register is held. The enable leaves out the valid pin,
+  // to keep the port's input delay off the clock gate.
+  logic skid_clock;
+
+  clock_gate skid_gate (
+    .clk(clk),
+    .enable(doorbell_ready & !main_free),
+    .test_enable(scan_en),
+    .gated_clk(skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
     if (accept & !main_free) begin
       skid_connection <= doorbell_data[CONN_BITS-1:0];
       skid_count <= doorbell_data[23:16];

@@ -4,6 +4,7 @@ module picker
 (
   input  logic                                  clk,
   input  logic                                  rst,
+  input  logic                                  scan_en,
   input  logic                                  run,
 
   // winners offered by the tiles
@@ -78,20 +79,36 @@ module picker
   // record the pick
   always_ff @(posedge clk) begin
     if (unit_rst) begin
-      pointer[0] <= BANK_BITS'(BANKS - 1);
-      pointer[1] <= BANK_BITS'(BANKS - 1);
-      last_class <= 1'b1;
       grant_valid <= 1'b0;
       fetch_valid <= 1'b0;
     end else begin
       grant_valid <= pick;
       if (pick) begin
-        pointer[pick_class] <= pick_bank;
-        last_class <= pick_class;
         fetch_valid <= 1'b1;
       end else if (fetch_ready) begin
         fetch_valid <= 1'b0;
       end
+    end
+  end
+
+  // keep the pointers, the class and the request of the last pick
+  logic pick_clock;
+
+  clock_gate pick_gate (
+    .clk(clk),
+    .enable(unit_rst | pick),
+    .test_enable(scan_en),
+    .gated_clk(pick_clock)
+  );
+
+  always_ff @(posedge pick_clock) begin
+    if (unit_rst) begin
+      pointer[0] <= BANK_BITS'(BANKS - 1);
+      pointer[1] <= BANK_BITS'(BANKS - 1);
+      last_class <= 1'b1;
+    end else if (pick) begin
+      pointer[pick_class] <= pick_bank;
+      last_class <= pick_class;
     end
   end
 
@@ -104,7 +121,7 @@ module picker
   // hold the request until it is taken
   logic [CONN_BITS-1:0] fetch_connection;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pick_clock) begin
     if (pick) begin
       fetch_connection <= pick_connection;
     end

@@ -4,6 +4,7 @@ module sweep_control
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   output logic                 sweep_valid,
   output logic [WORD_BITS-1:0] sweep_address,
   output logic                 sweep_done
@@ -17,8 +18,17 @@ module sweep_control
     .reset_out(unit_rst)
   );
 
-  // step through every word once
-  always_ff @(posedge clk) begin
+  // step through every word once, then stop the clock of the sweep registers
+  logic sweep_clock;
+
+  clock_gate sweep_gate (
+    .clk(clk),
+    .enable(unit_rst | sweep_valid),
+    .test_enable(scan_en),
+    .gated_clk(sweep_clock)
+  );
+
+  always_ff @(posedge sweep_clock) begin
     if (unit_rst) begin
       sweep_valid <= 1'b1;
       sweep_address <= '0;
