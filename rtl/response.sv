@@ -169,7 +169,17 @@ module response
     end
   end
 
-  assign r_head = r_queue[r_read];
+  // Read the head through a mux of the entries alone. The pointer wraps at the last entry, so
+  // its upper code never occurs; it selects the entry below, as the netlist of release 1.0 does.
+  always_comb begin
+    r_head = r_queue[0];
+    for (int code = 1; code < 2 ** R_POINTER_BITS; code++) begin
+      if (r_read == R_POINTER_BITS'(code)) begin
+        r_head = r_queue[code < R_DEPTH ? code : code - (2 ** R_POINTER_BITS - R_DEPTH)];
+      end
+    end
+  end
+
   assign r_conn = r_head.conn;
   assign r_exp_cmdsn = r_head.exp_cmdsn;
   assign r_max_cmdsn = r_head.max_cmdsn;

@@ -109,7 +109,17 @@ module send_return
     end
   end
 
-  assign head = queue[read_pointer];
+  // Read the head through a mux of the entries alone. The pointer wraps at the last entry, so
+  // its upper code never occurs; it selects the entry below, as the netlist of release 1.0 does.
+  always_comb begin
+    head = queue[0];
+    for (int code = 1; code < 2 ** POINTER_BITS; code++) begin
+      if (read_pointer == POINTER_BITS'(code)) begin
+        head = queue[code < C_DEPTH ? code : code - (2 ** POINTER_BITS - C_DEPTH)];
+      end
+    end
+  end
+
   assign c_conn = head.conn;
   assign c_slots = head.slots;
 
