@@ -136,7 +136,7 @@ check-flow: $(CHECK_FLOW_DB)
 
 # every level from the sources to GDS, then the sign-off command and the project's own checks
 # Every check runs, and the target fails if any one did.
-SIGNOFF_CHECKS := check-flow check-targets check-layout scan-shift xprop equivalence
+SIGNOFF_CHECKS := check-flow check-targets check-layout scan-shift xprop equivalence rtl-equivalence
 STEPPING_B_CHECKS := stepping-b-equivalence stepping-b-scan-shift stepping-b-xprop compare-gds read-views read-views-b
 SIGNOFF_ARGS ?=
 

@@ -77,7 +77,7 @@ module buffer_bank
     return pointer == POINTER_BITS'(QUEUE_DEPTH - 1) ? '0 : pointer + 1'b1;
   endfunction
 
-  access_t                 queue [QUEUE_DEPTH];
+  access_t [QUEUE_DEPTH-1:0] queue;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] retire_pointer;
   logic [POINTER_BITS-1:0] read_pointer;

@@ -134,7 +134,7 @@ module dispatch
   logic                     slot_write [INFLIGHT];
   logic [TAG_BITS-1:0]      slot_tag [INFLIGHT];
   logic [7:0]               slot_key [INFLIGHT];
-  logic [23:0]              slot_qp [INFLIGHT];
+  logic [INFLIGHT-1:0][23:0] slot_qp;
   logic [INDEX_BITS-1:0]    alloc_pointer;
   logic [INDEX_BITS-1:0]    result_pointer;
   logic [INDEX_BITS-1:0]    head_pointer;

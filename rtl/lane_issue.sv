@@ -53,7 +53,7 @@ module lane_issue
   logic [WIDTH-1:0]     skid_payload;
 
   // credits per bank queue
-  logic [CREDIT_BITS-1:0] credit [BANKS];
+  logic [BANKS-1:0][CREDIT_BITS-1:0] credit;
   logic [BANKS-1:0]       credit_available;
 
   always_comb begin

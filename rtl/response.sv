@@ -125,7 +125,7 @@ module response
   end
 
   // R lane queue
-  window_t                   r_queue [R_DEPTH];
+  window_t [R_DEPTH-1:0]     r_queue;
   logic [R_POINTER_BITS-1:0] r_write;
   logic [R_POINTER_BITS-1:0] r_read;
   logic [R_COUNT_BITS-1:0]   r_count;
@@ -194,8 +194,8 @@ module response
   logic [CONTEXTS-1:0] showing;
   context_t            context_new;
   context_t            contexts [CONTEXTS];
-  logic [1:0]          outcome [CONTEXTS];
-  logic [7:0]          task_key [CONTEXTS];
+  logic [CONTEXTS-1:0][1:0] outcome;
+  logic [CONTEXTS-1:0][7:0] task_key;
 
   assign alloc = rsp_taken && rsp_retire;
   assign new_id = first_set(free_ids);
@@ -332,7 +332,7 @@ module response
   end
 
   // retire request and bank credits
-  logic [CREDIT_BITS-1:0] credit [BUFFER_BANKS];
+  logic [BUFFER_BANKS-1:0][CREDIT_BITS-1:0] credit;
 
   always_ff @(posedge clk) begin
     if (rst_local) begin

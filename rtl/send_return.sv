@@ -67,7 +67,7 @@ module send_return
   assign drop_event = send_drop;
 
   // C lane queue
-  slot_return_t             queue [C_DEPTH];
+  slot_return_t [C_DEPTH-1:0] queue;
   logic [POINTER_BITS-1:0]  write_pointer;
   logic [POINTER_BITS-1:0]  read_pointer;
   logic [COUNT_WIDTH-1:0]   count;
