@@ -1114,8 +1114,54 @@ core. The 80 macro clock pins (two per regfile, one per single-port macro) hang 
 and are balanced to arrive 30 to 60 ps ahead of the flops' mean. This covers most of the macros'
 50 ps input hold and gives the read paths the same time back, in place of about 20,000 hold buffers
 (about five on each of some 4,000 switching macro inputs). ``ring_clk`` enters on the south edge
-at x = 133.2 um, beside the ring ports, and has a local tree for the ring node. The flag clock gates are wrapped in ``clock_gate``, which
-uses ICGx1_ASAP7_75t_R.
+at x = 133.2 um, beside the ring ports, and has a local tree for the ring node.
+
+Clock gating
+------------
+
+Every register group on ``clk`` that holds its value on most cycles is clock-gated. A gate's enable
+is the OR of every condition that writes one of its registers, the unit's reset included, so a
+gated register sees exactly the writes that an ungated one with a feedback mux would see.
+``make rtl-equivalence`` proves this against the RTL of release 1.0 (commit 04e48fc), register by
+register, with each gate read as the enable of its flops. Gates are wrapped in ``clock_gate``,
+which uses ICGx1_ASAP7_75t_R, and take ``scan_en`` on their test enable.
+
+.. list-table:: Clock-gated groups on clk
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Unit
+     - Group
+     - Enable
+   * - flag slices
+     - 32 connections
+     - an update or set in the group, reset, sweep
+   * - buffer banks
+     - one valid row of 16 entries; one queue entry
+     - a set or clear in the row, reset; a push to the entry
+   * - tag allocator
+     - one free-map row of 16 tags
+     - a take or release in the row, reset
+   * - tile pickers
+     - round-robin pointer; each class's winner
+     - reset or a grant to the tile; reset, grant or that class's search cycle
+   * - bank queues, forwarding CAMs, lanes
+     - pointers and counts; ring pointer and valid bits; credits per bank
+     - reset, push or pop; reset or write; reset, issue or credit return
+   * - response and send return
+     - each queue entry; each task context; credits
+     - a push to the entry; a write of the context; reset or change
+   * - dispatch and attributes
+     - each slot's QP number; cancel flags; ring request and read data
+     - the slot's attribute read; a cancel; the request's capture and the read
+   * - ring access and event crossing
+     - command, reply and unit request words; totals and message
+     - the capture condition of each word
+
+Where the exact write condition would put a long path on an enable, a wider condition from
+registers stands in for it (a held entry for a pop, a context shown on the task completion port
+for its transfer). The gate then opens on a few more cycles and the register reloads the value
+it holds.
 
 Scan
 ====

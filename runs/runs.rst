@@ -36,6 +36,10 @@ Run                                         Stage reached   WNS (ps)  TNS (ps)  
 `Closure`_ O2, ECO keeps 3 ps               final           +50.9     0.0        +3.3       61 edges     0      5,448 hold buffers
 `Closure`_ P, ECO keeps 5 ps                final           +51.0     0.0        +5.1       61 edges     0      5,529 hold buffers
 `Stepping B`_ on P, both changes            final           +51.0     0.0        +5.1       n/a          0      0 cells changed, 38 nets rerouted
+`Power recovery`_ Q, shrunk outline         detail_route    n/a       n/a        n/a        57 edges     262    core 316.4 x 198.7 um
+`Power recovery`_ Q, banks and free map     final           +47.8     0.0        +5.0       52 edges     0      90.5 mW
+`Power recovery`_ R, every unit gated       final           +28.9     0.0        +5.1       55 edges     0      89.4 mW, 20,053 um² cells
+`Power recovery`_ S, packed arrays          final           +38.7     0.0        +4.5       58 edges     0      88.8 mW, 19,923 um² cells
 ==========================================  ==============  ========  =========  =========  ===========  =====  ===============================
 
 .. _First synthesis: first_synthesis.rst
@@ -44,6 +48,7 @@ Run                                         Stage reached   WNS (ps)  TNS (ps)  
 .. _Clock tree and routing: clock_and_route.rst
 .. _Closure: closure.rst
 .. _Stepping B: stepping_b.rst
+.. _Power recovery: power_recovery.rst
 
 The sign-off runs on layouts J, K, L and P are recorded in `Sign-off`_, and those of stepping B in
 `Stepping B`_.
