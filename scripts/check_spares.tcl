@@ -351,13 +351,15 @@ foreach group [dict keys $groups] {
             dict set ring_groups $group 1
         }
 
-        # nearest leaf of the same clock
+        # Find the nearest leaf of the same clock. Another leaf counts as nearer only by more than
+        # 1 nm, one database unit, because a flop can lie exactly as far from two leaves and the
+        # two distances then differ in their last bits alone.
         lassign [centre $inst] x y
         set own [leaf_distance $net $x $y]
         if {$own eq ""} {
             lappend flop_faults "$group $role is alone on its leaf"
         } else {
-            lassign [other_leaf $clock $net $x $y $own] nearest other
+            lassign [other_leaf $clock $net $x $y [expr {$own - 0.001}]] nearest other
             if {$other ne ""} {
                 lappend leaf_faults [format "%s %s is %.1f um from its leaf and %.1f um from another of %s" \
                     $group $role $own $nearest $clock]
