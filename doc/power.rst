@@ -15,35 +15,54 @@ the testbench's workload run (``+test=workload``) at 1.25 GHz and the extracted 
 workload holds one response, one send completion and one buffer check per cycle and one dispatch
 every two cycles, so it is the block's busiest normal traffic.
 
-.. list-table:: Power of the workload run, current grid, routed
+.. list-table:: Power of the workload run, routed, TT
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 30 16 16 38
 
    * - Group
-     - Power (mW)
+     - Release 1.0 (mW)
+     - Release 1.1 (mW)
      - Note
    * - macros
      - 39.4
+     - 39.3
      - the specification's figures, see below
    * - sequential
      - 28.9
+     - 18.9
      - flops and clock gates, clock pins included
    * - combinational
      - 20.2
+     - 19.2
      -
    * - clock tree
      - 12.3
+     - 11.4
      - buffers and wires of both trees
    * - leakage
+     - 0.1
      - 0.1
      - included in the groups above
    * - total
      - 100.8
-     -
+     - 88.8
+     - at most 92.0 for release 1.1
 
-The standard cells draw 61.4 mW over about 46,000 um² of rows, 1.3 W/mm² on average. The rows
-of the gap column (second receive stage, 704 flops that load new data every cycle) and the
-channels of the buffer table are the densest, and the drop is largest there.
+Release 1.0 is run P, signed off in sign-off runs 4 and 5. Release 1.1 is run S
+(``runs/power_recovery.rst``), measured by the sign-off command's power check.
+
+In release 1.0 the standard cells drew 61.6 mW, and 11.0 mW of it went to 7,395 flops that were
+clocked on every cycle only to hold their value through a feedback mux. Release 1.1 puts every
+such register group on ``clk`` behind a clock gate whose enable is the OR of its writes (the
+specification lists the groups). The buffer banks' valid flags and queues and the tag
+allocator's free map, 5,450 flops, gave most of the gain, because they hold their value on
+nearly every cycle. A closed gate also stops the leaf of the tree below it, so the tree's power
+fell as well. The standard cells now draw 49.6 mW. The 5,769 flops that load on every cycle
+(the receive stages, the port registers and the pipelines) and the inverters behind the scan
+flops' QN outputs are unchanged, and are the largest part left.
+
+The rows of the gap column (second receive stage, 704 flops that load new data every cycle) and
+the channels of the buffer table are the densest, and the drop is largest there.
 
 Glitch power is left out, because the activity comes from a simulation without cell delays. The
 macro views are typical only, so every figure here is an estimate.
