@@ -15,6 +15,11 @@ proc extract_and_read {stage_dir} {
     }
 }
 extract_and_read $stage_dir
+
+# Read the constraints again on the extracted wires. The port budgets count from the register at
+# the mean clock arrival, which sign-off picks on extracted wires, and the one picked on the wire
+# estimates put the input ports' hold about 6 ps off once no port buffer stood in front of them.
+read_sdc $sdc_file
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "eco: routed, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
@@ -127,6 +132,7 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin || [dict size $resized]
     filler_placement $fill_cells
     global_connect
     extract_and_read $stage_dir
+    read_sdc $sdc_file
 }
 
 # reports
