@@ -218,6 +218,28 @@ remove_empty_leaves $block $tree_buffers
 estimate_parasitics -placement
 repair_leaf_slew $block $clock_slew_sizes $clock_slew_scene $clock_slew_target
 repair_hold $hold_margin
+
+# Buffer each input port that still drives anything but a buffer. Hold repair has put a delay
+# cell behind most data inputs by now, and that cell serves as the port's buffer.
+set bare_inputs 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk ring_clk} || $net eq "NULL"} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        insert_buffer -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] -buffer_cell $port_buffer_cell \
+            -buffer_name input_port -net_name input_port
+        incr bare_inputs
+    }
+}
+puts "cts: $bare_inputs input ports buffered"
 detailed_placement
 check_placement -report_file_name $stage_dir/placement_faults.rpt
 

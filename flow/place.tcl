@@ -16,9 +16,42 @@ if {$stage eq "global_place"} {
 
 # Hook: this part starts from the database of the scan stitching stage.
 
-# Buffer every port that switches. scan_en is under case analysis, which buffer_ports leaves
-# alone, so it gets its buffer by hand and its tree from repair_design.
-buffer_ports
+# Buffer the outputs, then take the buffer off each output whose driver is an inverter near
+# the pin that drives nothing else. The scan flops have only QN, so that inverter already stands
+# between the register and the pin, and repair_design sizes it for the pin's load. Most of the
+# second receive stage stands 50 to 110 um from the east pins, and those outputs keep their
+# buffers, since without them repair buffered the same wires anew at more power.
+buffer_ports -outputs
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set redundant {}
+foreach inst [$block getInsts] {
+    if {![string match output* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match INV* [[[$driver getInst] getMaster] getName]]
+        || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+        continue
+    }
+    set pin [lindex [[[$inst findITerm Y] getNet] getBTerms] 0]
+    lassign [$pin getFirstPinLocation] found pin_x pin_y
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= $output_buffer_reach * $dbu} {
+        lappend redundant [$inst getName]
+    }
+}
+puts "detail_place: [llength $redundant] output buffers behind an inverter near the pin removed"
+# An empty list would strip every buffer of the design.
+if {[llength $redundant]} {
+    remove_buffers {*}$redundant
+}
+
+# The inputs are left bare here. Their paths have setup slack to spare and the external driver
+# keeps their slew well under the limit, but hold at the fast corner needs a delay cell on most
+# of them, which the clock tree stage adds and which then serves as the port's buffer.
+# scan_en is under case analysis, so it gets its buffer by hand and its tree from repair_design.
 insert_buffer -net [get_nets -of_objects [get_ports scan_en]] -buffer_cell BUFx4_ASAP7_75t_R \
     -buffer_name scan_en_buffer -net_name scan_en_buffered
 

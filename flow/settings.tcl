@@ -49,6 +49,13 @@ set clock_layers M4-M7
 # placement
 set place_density 0.70
 
+# ports: the buffer of an input port that no hold delay cell stands behind, and the reach (um)
+# within which the inverter behind a register drives its output pin alone
+# Most inverters of the data buses stand within 2 um of their pins, and most of those of rx_out
+# 50 to 110 um away, across the buffer table.
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set output_buffer_reach 20.0
+
 # clock tree: cells, wire layer, and the SRAM clock pins' advance on the registers' mean (ps)
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
