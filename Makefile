@@ -75,7 +75,7 @@ $(eval $(call layout_stage,scan_stitch,$(SCAN_STITCH_TCL),$(BUILD)/spares/$(DESI
 $(eval $(call layout_stage,detail_place,flow/place.tcl,$(BUILD)/scan_stitch/$(DESIGN).odb))
 
 # clock trees and routing
-$(eval $(call layout_stage,cts,flow/cts.tcl,$(BUILD)/detail_place/$(DESIGN).odb,flow/spare_clocks.tcl))
+$(eval $(call layout_stage,cts,flow/cts.tcl,$(BUILD)/detail_place/$(DESIGN).odb,flow/spare_clocks.tcl flow/clock_gates.tcl))
 $(eval $(call layout_stage,global_route,flow/global_route.tcl,$(BUILD)/cts/$(DESIGN).odb,flow/spare_clocks.tcl))
 $(eval $(call layout_stage,detail_route,flow/detail_route.tcl,$(BUILD)/global_route/$(DESIGN).odb))
 $(eval $(call layout_stage,eco,flow/eco.tcl,$(BUILD)/detail_route/$(DESIGN).odb))

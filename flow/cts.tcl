@@ -21,12 +21,32 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clock_pins] SRAM clock pins taken off the tree"
 
+# Move the clock gates that stand apart from their flops onto them (flow/clock_gates.tcl), and
+# fix them there once legalized. Placement leaves some gates up to 70 um from their flops. The
+# tree builder places unfixed gates itself and put the write gates of the buffer banks back, so
+# the moved gates are fixed, and the others stay free, since with every gate fixed it built 3,029
+# buffers in place of 2,055. The move is made here and not at placement, where the repairs that
+# followed drew the output registers of dispatch and response 20 um away from their fixed gates.
+source flow/clock_gates.tcl
+set moved_gates [move_gates_to_flops $block $clock_gate_reach]
+detailed_placement
+foreach gate $moved_gates {
+    $gate setPlacementStatus FIRM
+}
+
 # Build the trees of clk and ring_clk.
 source flow/hooks.tcl
 set cts_args [list -buf_list $clock_buffers -root_buf $clock_root_buffer]
 run_hook cts_options
 clock_tree_synthesis {*}$cts_args
 set ::clock_tree_built 1
+
+# Fix every gate now that the tree stands, since timing repair moves cells along late paths.
+foreach gate [$block getInsts] {
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+        $gate setPlacementStatus FIRM
+    }
+}
 read_sdc $sdc_file
 estimate_parasitics -placement
 

@@ -57,12 +57,20 @@ set port_buffer_cell BUFx2_ASAP7_75t_R
 set output_buffer_reach 20.0
 
 # clock tree: cells, wire layer, and the SRAM clock pins' advance on the registers' mean (ps)
+# The leaves aim at 60 ps at the slow corner, which the typical corner reads as about 42 ps, under
+# the slew target below with room for the spare flops. The tree builder's own aim of 37.5 ps left
+# the leaves at 17 to 29 ps typical, with more drive and internal power than the target needs.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_leaf_slew 60
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set macro_clock_advance {30 60}
 set macro_clock_reach 80.0
 set macro_clock_tries 12
+
+# clock tree: the distance (um) from the centroid of its flops beyond which a clock gate is moved
+# onto them, even where the flops lie closer together than that
+set clock_gate_reach 5.0
 
 # timing repair after the tree and after routing (ps)
 set setup_margin 5
