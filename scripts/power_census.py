@@ -10,6 +10,7 @@ MACRO_OUTPUT = re.compile(r"^rd_out")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\].]*)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.([A-Za-z0-9_]+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 TRACE_LEVELS = 3
+REPAIR_PREFIXES = ("rebuffer", "split", "wire", "max_length", "load_slew", "fanout")
 
 
 def fail(message):
@@ -193,6 +194,10 @@ def main():
     ))
     holding_units = collections.defaultdict(lambda: [0, 0.0])
     holding_names = []
+    inverter_origins = collections.OrderedDict((key, [0, 0.0]) for key in (
+        "inserted by timing repair",
+        "from synthesis or logic rebuilt by repair",
+    ))
     total = 0.0
     for name, (cell, connections) in instances.items():
         if is_filler(cell):
@@ -220,14 +225,20 @@ def main():
             key = "clock tree buffers"
         elif cell.startswith("fake"):
             key = "macros"
+        elif is_inverter(cell) and connections.get("A") in flop_outputs:
+            key = "inverters behind a flop's QN"
         elif is_inverter(cell):
-            key = "inverters behind a flop's QN" if connections.get("A") in flop_outputs else "other inverters"
+            key = "other inverters"
+            origin = "inserted by timing repair" if name.startswith(REPAIR_PREFIXES) else \
+                "from synthesis or logic rebuilt by repair"
+            inverter_origins[origin][0] += 1
+            inverter_origins[origin][1] += watts
         elif is_buffer(cell):
             if name.startswith("hold") or cell.startswith("HB"):
                 key = "hold cells and hold buffers"
             elif name.startswith(("input", "output")):
                 key = "port buffers"
-            elif name.startswith(("rebuffer", "split", "wire", "max_length", "load_slew", "fanout")):
+            elif name.startswith(REPAIR_PREFIXES):
                 key = "repair buffers"
             else:
                 key = "other buffers"
@@ -250,6 +261,14 @@ def main():
     for key, (count, watts) in classes.items():
         lines.append(f"{key:<{width}}  {count:>9,}  {watts * 1e3:>10.2f}")
     lines.append(f"{'total':<{width}}  {sum(c for c, _ in classes.values()):>9,}  {total * 1e3:>10.2f}")
+    lines += [rule, ""]
+
+    # Timing repair inserts inverters as well as buffers, under the same names.
+    origin_width = max(len(key) for key in inverter_origins)
+    rule = "=" * origin_width + "  " + "=" * 9 + "  " + "=" * 10
+    lines += ["Other inverters by origin:", "", rule, f"{'Origin':<{origin_width}}  {'Instances':>9}  {'Power (mW)':>10}", rule]
+    for key, (count, watts) in inverter_origins.items():
+        lines.append(f"{key:<{origin_width}}  {count:>9,}  {watts * 1e3:>10.2f}")
     lines += [rule, ""]
     unit_width = max([len(unit) for unit in holding_units] + [4])
     rule = "=" * unit_width + "  " + "=" * 9 + "  " + "=" * 10
