@@ -6,7 +6,7 @@ CHECK_DB ?= $(BUILD)/final/$(DESIGN).odb
 CHECK_UTILIZATION_DB ?= $(BUILD)/detail_place/$(DESIGN).odb
 CHECK_DIR ?= $(BUILD)/checks
 CHECK_CHAINS ?= $(BUILD)/scan_stitch/chains.txt
-LAYOUT_CHECKS := utilization slvt spares rx_stages clock_tree
+LAYOUT_CHECKS := utilization slvt spares rx_stages clock_tree clock_gates
 SCAN_SEED ?= 1
 SCAN_DIR := $(CHECK_DIR)/scan_shift
 
