@@ -36,6 +36,12 @@ Run                                         Stage reached   WNS (ps)  TNS (ps)  
 `Closure`_ O2, ECO keeps 3 ps               final           +50.9     0.0        +3.3       61 edges     0      5,448 hold buffers
 `Closure`_ P, ECO keeps 5 ps                final           +51.0     0.0        +5.1       61 edges     0      5,529 hold buffers
 `Stepping B`_ on P, both changes            final           +51.0     0.0        +5.1       n/a          0      0 cells changed, 38 nets rerouted
+`Flow power`_ Q, gated RTL                  final           +47.8     0.0        +5.0       52 edges     0      90.5 mW, 2,842 tree buffers
+`Flow power`_ R, outputs behind inverters   final           +48.3     0.0        +5.0       49 edges     0      90.5 mW, 2,560 tree buffers
+`Flow power`_ S, gates fixed on flops       final           +16.6     0.0        +3.9       55 edges     0      89.7 mW, 2,799 tree buffers
+`Flow power`_ T, gates apart moved          final           +31.8     0.0        +4.1       75 edges     0      88.0 mW, 2,100 tree buffers
+`Flow power`_ U, gates fixed after tree     final           +16.9     0.0        +3.3       35 edges     0      87.9 mW, 2,100 tree buffers
+`Flow power`_ V, gates moved at tree        final           +20.0     0.0        +5.1       58 edges     0      87.9 mW, 1,860 tree buffers
 ==========================================  ==============  ========  =========  =========  ===========  =====  ===============================
 
 .. _First synthesis: first_synthesis.rst
@@ -44,6 +50,7 @@ Run                                         Stage reached   WNS (ps)  TNS (ps)  
 .. _Clock tree and routing: clock_and_route.rst
 .. _Closure: closure.rst
 .. _Stepping B: stepping_b.rst
+.. _Flow power: flow_power.rst
 
 The sign-off runs on layouts J, K, L and P are recorded in `Sign-off`_, and those of stepping B in
 `Stepping B`_.
