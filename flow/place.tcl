@@ -18,9 +18,9 @@ if {$stage eq "global_place"} {
 
 # Buffer the outputs, then take the buffer off each output whose driver is an inverter near
 # the pin that drives nothing else. The scan flops have only QN, so that inverter already stands
-# between the register and the pin, and repair_design sizes it for the pin's load. The receive
-# and ring outputs leave their registers 50 to 100 um from the pins and keep their buffers, since
-# without them repair buffered the same wires anew at more power.
+# between the register and the pin, and repair_design sizes it for the pin's load. Most of the
+# second receive stage stands 50 to 110 um from the east pins, and those outputs keep their
+# buffers, since without them repair buffered the same wires anew at more power.
 buffer_ports -outputs
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

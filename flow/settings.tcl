@@ -51,8 +51,8 @@ set place_density 0.70
 
 # ports: the buffer of an input port that no hold delay cell stands behind, and the reach (um)
 # within which the inverter behind a register drives its output pin alone
-# The inverters of the data buses stand within 12 um of their pins, those of the receive and ring
-# outputs 50 um and more.
+# Most inverters of the data buses stand within 2 um of their pins, and most of those of rx_out
+# 50 to 110 um away, across the buffer table.
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set output_buffer_reach 20.0
 
