@@ -2,15 +2,16 @@
 Integration notes
 =================
 
-``iser_sched`` is delivered as one flat hard block in ASAP7. It holds 124,902 placed standard
+``iser_sched`` is delivered as one flat hard block in ASAP7. It holds 120,486 placed standard
 cells and 28 SRAM macros in a die of 317.466 x 198.720 um, runs its core at 1.25 GHz and its
 register ring at 100 MHz, and takes one supply pair from its M9 straps. Stepping B is the same
 layout with two metal-only changes made from spare cells. The ports, beat layouts and registers
 are specified in ``interface.rst``.
 
-The figures below are measured on run P, the base layout of record (``runs/closure.rst``), unless
-a figure names another run. The base is signed off (run 4 of ``runs/signoff.rst``), stepping B
-is not, and ``README.rst`` lists what is open.
+The figures below are measured on run T, the base layout of release 1.1
+(``runs/power_recovery.rst``), unless a figure names another run. The base of release 1.1 passed
+its whole sign-off run (run 7 of ``runs/signoff.rst``), release 1.1 is not cut yet, and
+``README.rst`` lists what is open.
 
 Outline and pins
 ================
@@ -61,17 +62,19 @@ when the block's registers do.
 ============  ======  ======  ========================  ========================
 Clock         Period  Corner  Mean over the flops (ps)  Port registers (ps)
 ============  ======  ======  ========================  ========================
-``clk``       0.8 ns  SS      393.7 (30,217 flops)      371.4 to 420.3 (2,855)
-``clk``       0.8 ns  FF      204.3                     193.4 to 215.1
-``ring_clk``  10 ns   SS      169.4 (329 flops)         165.8 to 170.6 (243)
-``ring_clk``  10 ns   FF      88.3                      87.3 to 89.3
+``clk``       0.8 ns  SS      407.8 (30,215 flops)      393.7 to 429.0 (2,851)
+``clk``       0.8 ns  FF      201.9                     193.2 to 220.4
+``ring_clk``  10 ns   SS      102.1 (331 flops)         100.7 to 104.0 (243)
+``ring_clk``  10 ns   FF      49.1                      48.2 to 50.4
 ============  ======  ======  ========================  ========================
 
-The figures come from ``make check-layout`` on run P (``check_clock_tree``), which extracts the
+The figures come from ``make check-layout`` on run T (``check_clock_tree``), which extracts the
 routed wires and takes the latest rising arrival at SS and the earliest at FF. The port registers
-of ``clk`` lie -22.3 to +26.6 ps from the mean at SS and -10.8 to +10.9 ps at FF. The 44 macro
-clock pins arrive 34.1 to 56.3 ps ahead of the mean at SS by design (specification, section
-Clocking), which needs no action from you.
+of ``clk`` lie -14.1 to +21.2 ps from the mean at SS and -8.6 to +18.6 ps at FF. The 44 macro
+clock pins arrive 35.9 to 55.0 ps ahead of the mean at SS by design (specification, section
+Clocking), which needs no action from you. Release 1.0 (run P) had a mean of 393.7 ps on ``clk``
+and 169.4 ps on ``ring_clk`` at SS, so a chip tree balanced for release 1.0 must be balanced
+again.
 
 Resets
 ======
@@ -117,11 +120,11 @@ each net, each modelled as nine points on the M9 straps of its own net. VDD bump
 2.7 um north-east onto VSS straps. Your bumps must be at this pitch or closer, or a grid above M9
 must feed the straps as densely.
 
-The sign-off IR check on run P (run 4 of ``runs/signoff.rst``) gave a static drop of 1.21% on VDD
-(8.49 mV) and 1.24% on VSS (8.68 mV) against the limit of 2%, at the 100.8 mW of the workload
-run at TT. The bumps are ideal sources in this figure. Your drop from the package to the bumps
-adds to it. If the chip holds 2% per rail overall, the chip's own share is at most 0.79% on VDD
-and 0.76% on VSS.
+The sign-off IR check on run T (run 7 of ``runs/signoff.rst``) gave a static drop of 1.31% on
+VDD (9.18 mV) and 1.34% on VSS (9.38 mV) against the limit of 2%, at the 88.1 mW of the workload
+run at TT (release 1.0: 1.21% and 1.24% at 100.8 mW). The bumps are ideal sources in this figure.
+Your drop from the package to the bumps adds to it. If the chip holds 2% per rail overall, the
+chip's own share is at most 0.69% on VDD and 0.66% on VSS.
 
 Port budgets and timing views
 =============================
@@ -144,6 +147,13 @@ every port, shift mode         either        4 ns            40%    5.975 ns
 
 "Left inside" is the period less the external delay and 25 ps of uncertainty. Chain 15 means
 ``scan_in[15]`` and ``scan_out[15]``, and the other scan ports are timed on ``clk``.
+
+Since release 1.1 most data outputs are driven by the inverter behind their register, without a
+port buffer, and reach 110 to 195 ps of slew at SS into the 10 fF load (flow run 6 of
+``runs/flow_power.rst``). Most data inputs meet a
+hold delay cell as their first cell. The constraints set no slew limit on the ports, so check the
+output slew against your receivers and keep the input wires short, as the 10 fF load and the
+BUFx4 driver assume.
 
 The Liberty views are timing models of the routed block at SS (0.63 V, 100 C), TT (0.7 V, 25 C)
 and FF (0.77 V, 0 C). Each corner is written in a session of its own from the routed database
@@ -173,8 +183,8 @@ inverting output, and ``scan_out`` gives ``scan_in`` inverted on a chain of odd 
 patterns must allow for. A full load takes 2,015 shift cycles (20.2 us at 100 MHz).
 
 ``make scan-shift`` writes the netlist of the final database and shifts a random pattern through
-the chains in the simulator with both clocks at 10 ns (``scripts/scan_shift_tb.sv``). On run P it
-printed ``scan_shift: PASS, 16 chains shift 256 bits each``, with no mismatch on any chain. The
+the chains in the simulator with both clocks at 10 ns (``scripts/scan_shift_tb.sv``). On runs P
+and T it printed ``scan_shift: PASS, 16 chains shift 256 bits each``, with no mismatch on any chain. The
 cells have no delays in this simulation, and the shift timing rests on the static timing.
 
 Receive pass-through
@@ -182,8 +192,8 @@ Receive pass-through
 
 The 704-bit receive bus (640 data and 64 sideband bits) enters on the west edge at ``rx_in`` and
 leaves on the east edge at ``rx_out``, delayed by exactly two ``clk`` edges. The two stages have
-no reset and no enable, and the delay holds in both modes and during either reset. On run P,
-``check_rx_stages`` traced all 704 bits through two ungated ``clk`` registers with only buffers
+no reset and no enable, and the delay holds in both modes and during either reset. On runs P
+and T, ``check_rx_stages`` traced all 704 bits through two ungated ``clk`` registers with only buffers
 and inverters around them, the first stage at x = 0.2 to 33.4 um and the second at x = 218.5 to
 219.9 um.
 
@@ -191,8 +201,8 @@ Spare cells
 ===========
 
 The layout holds 286 spare groups, placed after global placement on a grid of 22 by 17 tiles with
-their gate inputs tied low (``flow/spares.tcl``). On run P they take 446.3 um\ :sup:`2`, 2.27% of
-the other cell area, and no group is more than 12.2 um from the next (``check_spares``). A group
+their gate inputs tied low (``flow/spares.tcl``). On run T they take 446.2 um\ :sup:`2`, 2.31% of
+the other cell area, and no group is more than 12.4 um from the next (``check_spares``). A group
 is named ``spare_<x>_<y>`` after its place in um and contains these RVT cells:
 
 * NAND2x1, NOR2x1, INVx1, XOR2x1, AOI22x1 and BUFx2
@@ -250,6 +260,12 @@ Files                        View             Read back on run P
 ``iser_sched.sdc``           functional mode  setup +58.0 ps and hold +10.1 ps at SS
 ``iser_sched_shift.sdc``     shift mode       setup +429.7 ps and hold +10.1 ps at SS
 ===========================  ===============  ================================================
+
+Release 1.1's views were written from layout T and read back in the fresh clone of its whole
+sign-off run (run 7 of ``runs/signoff.rst``) by ``make read-views`` and ``make read-views-b``:
+the LEF is 317.466 x 198.720 um with 3,212 signal pins, each Liberty view has 5,656 timing edges
+with every LEF pin found, the netlist holds 120,514 instances, no loaded driver is without
+parasitics, and ``check_view_corners`` passed on both sets. The GDS is not read back.
 
 The stepping B set read back the same, apart from 9 more nets and a setup slack of +350.2 ps in
 the shift mode. These slacks only show that the views time cleanly. The sign-off timing is in

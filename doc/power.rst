@@ -33,11 +33,11 @@ every two cycles, so it is the block's busiest normal traffic.
      - flops and clock gates, clock pins included
    * - combinational
      - 20.2
-     - 19.2
+     - 18.3
      -
    * - clock tree
      - 12.3
-     - 11.4
+     - 11.5
      - buffers and wires of both trees
    * - leakage
      - 0.1
@@ -45,11 +45,11 @@ every two cycles, so it is the block's busiest normal traffic.
      - included in the groups above
    * - total
      - 100.8
-     - 88.8
+     - 88.1
      - at most 92.0 for release 1.1
 
-Release 1.0 is run P, signed off in sign-off runs 4 and 5. Release 1.1 is run S
-(``runs/power_recovery.rst``), measured by the sign-off command's power check.
+Release 1.0 is run P, signed off in sign-off runs 4 and 5. Release 1.1 is run T
+(``runs/power_recovery.rst``), in its whole sign-off run (run 7 of ``runs/signoff.rst``).
 
 In release 1.0 the standard cells drew 61.6 mW, and 11.0 mW of it went to 7,395 flops that were
 clocked on every cycle only to hold their value through a feedback mux. Release 1.1 puts every
@@ -57,7 +57,8 @@ such register group on ``clk`` behind a clock gate whose enable is the OR of its
 specification lists the groups). The buffer banks' valid flags and queues and the tag
 allocator's free map, 5,450 flops, gave most of the gain, because they hold their value on
 nearly every cycle. A closed gate also stops the leaf of the tree below it, so the tree's power
-fell as well. The standard cells now draw 49.6 mW. The 5,769 flops that load on every cycle
+fell as well. The port buffers that timing does not need were removed and the clock gates
+moved onto their flops, which gained 0.7 mW more. The standard cells now draw 48.9 mW. The 5,769 flops that load on every cycle
 (the receive stages, the port registers and the pipelines) and the inverters behind the scan
 flops' QN outputs are unchanged, and are the largest part left.
 
@@ -245,6 +246,12 @@ that the sign-off configuration lists for each rail (``[power.sources]``), the c
 
 The proposed grid leaves 0.7% (5 mV) of each rail's budget, and its worst drop is now in the
 second receive stage, in the gap column.
+
+On release 1.1 (run T, 88.1 mW), the sign-off IR check gave 1.31% (9.18 mV) on VDD and 1.34%
+(9.38 mV) on VSS, both at a clock tree buffer in the north-east of the buffer table
+(``clkbuf_5_8__f_clk``, at 251.7, 166.0 um), against 1.21% and 1.24% on release 1.0. The drop
+rose although the power fell, and its peak moved from the receive stage to the tree. Why was not
+analysed, and 0.66% of each rail's budget is left.
 
 What was run
 ============

@@ -138,52 +138,65 @@ The first synthesis at 2,048 connections gave about 153,000 cells, above the 110
 cells that the sign-off command fits on one machine, so ``CONNECTIONS`` is 1,024, the bottom of
 the accepted range. The estimate of 85,000 placed instances is not a target, and the function is
 neither padded nor cut to meet it. The table gives the placed instances of run P
-(``runs/closure.rst``, counted by ``scripts/cell_census.tcl``), taps and fill aside, beside the
-estimate.
+(``runs/closure.rst``, release 1.0) and of run T (``runs/power_recovery.rst``, release 1.1),
+counted by ``scripts/cell_census.tcl``, taps and fill aside, beside the estimate.
 
-.. list-table:: Placed instances at 1,024 connections
+.. list-table:: Placed instances at 1,024 connections, release 1.0 (run P) and 1.1 (run T)
    :header-rows: 1
-   :widths: 34 16 50
+   :widths: 30 13 13 44
 
    * - Class
      - Run P
+     - Run T
      - Against the estimate
    * - registers (scan flops)
+     - 29,974
      - 29,974
      - the estimate gave 32,000 flops at 2,048. The state pipelines, lane queues and forwarding
        entries do not halve with the flag array.
    * - inverters behind the flops
      - 15,917
+     - 16,401
      - the kit's scan flops have a QN output only, so a register whose true value is used gets
        an inverter. Not in the estimate.
    * - clock gates
      - 187
+     - 634
      -
    * - logic
      - 56,837
+     - 52,995
      - the estimate gave 50,000 other cells at 2,048
    * - timing repair buffers
      - 7,842
+     - 7,780
      - not in the estimate
    * - port buffers
      - 2,824
-     - one on each port but the clocks, not in the estimate
+     - 771
+     - run P: one on each port but the clocks; run T: only where a port needs one. Not in the estimate
    * - clock tree buffers
      - 2,646
+     - 2,490
      - including the 28 SRAM clock buffers
    * - hold buffers and delay cells
      - 5,529
+     - 6,295
      - not in the estimate
    * - spare cells
+     - 3,146
      - 3,146
      - 2.27% of the cell area
    * - SRAM macros
      - 28
+     - 28
      -
    * - all placed instances
      - 124,930
+     - 120,514
      - planned 85,000 at 2,048, about 57,000 at 1,024
    * - well taps (not counted above)
+     - 9,699
      - 9,699
      -
 

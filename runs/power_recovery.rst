@@ -130,6 +130,77 @@ as packed arrays are plain flops there. Synthesis gives the same cell count, the
 ``crossings`` pass. The layout differs from R in placement alone, which accounts for the 0.7 mW
 and the changed slack.
 
+Ports and clock tree (run T)
+----------------------------
+
+Run T takes the RTL of run S with the flow changes recorded in ``runs/flow_power.rst``: a port
+gets a buffer only where it needs one (outputs whose inverter stands within 20 um of the pin drive
+it alone, and inputs take the hold delay cell in front of their register as their buffer), the
+clock gates that stand apart from their flops are moved onto them before the tree is built and
+every gate is fixed once it is, and the tree's leaves aim at 60 ps at SS instead of the
+libraries' 37.5 ps. ``scripts/check_clock_gates.tcl`` (in ``make check-layout``) now holds every
+gate within the spread of its flops. It failed on run S's flow with gates up to 72 um from their
+flops, and passes on run T with 634 of 634.
+
+The first build of run T failed the project's routed check on hold by 0.6 ps, at input ports whose
+only cell before the register is now the hold delay cell:
+
+.. code-block:: text
+
+   FAIL  func_slack               setup 26.6 ps, hold -0.6 ps, not pending: func_hold
+
+   Startpoint: desc_tdata[109] (input port clocked by clk)
+   Endpoint: u_task_engine.dispatcher.desc_base[45]$_DFF_P_
+    201.8  201.8   clock network delay (propagated)
+     42.6  251.2 v hold21219/Y (HB3xp67_ASAP7_75t_R)
+    239.3  239.3   clock network delay (propagated)
+            -0.6   slack (VIOLATED)
+
+The ECO stage had reported +5.1 ps. It reads the constraints before it extracts the routes, and
+the port budgets count from the register at the mean clock arrival, which the constraints pick
+when they are read. On the wire estimates that register differs from the one that the routed check
+and sign-off pick on the extracted wires, and the inputs' hold read about 6 ps better. Release
+1.0 hid this behind the input buffers. The ECO stage now reads the constraints again after each
+extraction. It then saw -4.0 ps before its repair, added 131 hold cells, and the routed check
+gives +5.1 ps in both modes.
+
+==========================================================  =======  =======
+Class (mW)                                                  S        T
+==========================================================  =======  =======
+ungated flops that hold their value                         0.57     0.57
+ungated flops loaded every cycle                            12.58    12.60
+gated flops and clock gates                                 5.29     5.32
+clock tree buffers                                          10.95    11.09
+inverters behind a flop's QN                                3.79     3.80
+other inverters                                             4.47     4.71
+port buffers                                                3.25     1.41
+hold cells and hold buffers                                 0.48     0.59
+repair buffers                                              1.90     2.52
+other logic, spares and macro pins                          6.28     6.25
+standard cells                                              49.56    48.87
+power check, with the macro figures                         88.764   88.060
+==========================================================  =======  =======
+
+==============================  ==========  ==========
+Figure                          S           T
+==============================  ==========  ==========
+WNS at SS (ps)                  +38.7       +26.6
+hold at FF (ps)                 +4.5        +5.1
+global route overflow (edges)   58          71
+router DRC                      0           0
+tree buffers and inverters      3,158       2,490
+port buffers                    2,724       771
+hold cells and hold buffers     6,097       6,296
+cell area (um²)                 19,922.7    19,771.7
+==============================  ==========  ==========
+
+On the full RTL the flow changes gained less than on run Q's RTL, where they were developed
+(0.7 mW against 1.9 mW). The port buffers fell by 1.8 mW, but repair added 0.6 mW of buffers and
+0.2 mW of inverters on the wires that the buffers had driven, and the tree, with a fifth fewer
+buffers, drew as much as before. Why the tree did not gain on this RTL as it did on run Q's was
+not analysed. The clock gate check, which failed on run S, passes on run T. Run T is the layout of the
+whole sign-off runs of release 1.1.
+
 Outline
 -------
 

@@ -46,6 +46,7 @@ Run                                         Stage reached   WNS (ps)  TNS (ps)  
 `Power recovery`_ Q, banks and free map     final           +47.8     0.0        +5.0       52 edges     0      90.5 mW
 `Power recovery`_ R, every unit gated       final           +28.9     0.0        +5.1       55 edges     0      89.4 mW, 20,053 um² cells
 `Power recovery`_ S, packed arrays          final           +38.7     0.0        +4.5       58 edges     0      88.8 mW, 19,923 um² cells
+`Power recovery`_ T, ports and tree         final           +26.6     0.0        +5.1       71 edges     0      88.1 mW, 19,772 um² cells
 ==========================================  ==============  ========  =========  =========  ===========  =====  ===============================
 
 .. _First synthesis: first_synthesis.rst
@@ -57,7 +58,7 @@ Run                                         Stage reached   WNS (ps)  TNS (ps)  
 .. _Power recovery: power_recovery.rst
 .. _Flow power: flow_power.rst
 
-The sign-off runs on layouts J, K, L and P are recorded in `Sign-off`_, and those of stepping B in
+The sign-off runs on layouts J, K, L, P, S and T are recorded in `Sign-off`_, and those of stepping B in
 `Stepping B`_.
 
 .. _Sign-off: signoff.rst

@@ -6,19 +6,19 @@ iser_sched,bench_dispatch_latency_max,6
 iser_sched,bench_dispatch_rate,0.5
 iser_sched,bench_response_rate,1
 iser_sched,bench_send_cpl_rate,1
-iser_sched,cell_area_um2,20076
+iser_sched,cell_area_um2,19771.7
 iser_sched,core_area_um2,63086.8
 iser_sched,die_area_um2,63086.8
 iser_sched,excepted_endpoints,704
 iser_sched,exceptions,8
-iser_sched,hold_slack_ns,0.002484
+iser_sched,hold_slack_ns,0.002801
 iser_sched,max_delays_ns,0.8
 iser_sched,period_ns,0.8
-iser_sched,power_mw,100.788
-iser_sched,setup_slack_ns,0.053264
-iser_sched,synth_cells,100953
-iser_sched,timed_endpoints,128544
-iser_sched,wire_length_um,1.12458e+06
+iser_sched,power_mw,88.0599
+iser_sched,setup_slack_ns,0.034332
+iser_sched,synth_cells,98367
+iser_sched,timed_endpoints,129438
+iser_sched,wire_length_um,1.12826e+06
 iser_sched_b,bench_check_latency_max,5
 iser_sched_b,bench_check_rate,1
 iser_sched_b,bench_cycles,12017

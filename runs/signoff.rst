@@ -284,3 +284,93 @@ branches). The make target exited 0 after 2 h 42 min of wall time, the base sign
 taking 1 h 16 min and that of stepping B 1 h 17 min. Both configurations therefore pass the
 release bars. The command does not judge the project's own pending row (draw 3 of mutants at 25 of
 30), which stays open (``signoff/pending``).
+
+Run 6, whole, on layout S (release 1.1), stopped
+------------------------------------------------
+
+``make signoff-base SIGNOFF_ARGS="--record -j 6"`` in the working copy at commit a13019d, on run
+S of ``power_recovery.rst``. Of the project's checks, ``spare_cells`` failed on three spare flops
+that lay exactly as far from two leaves (the check was then mended, see ``scripts/README.rst``);
+every other one passed. The command passed every check that it reached:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 53 s
+   PASS  placement    4 of 4 items passed, 61 s
+   PASS  design       14 of 14 items passed, 61 s
+   PASS  structure    7 of 7 items passed, 81 s
+   PASS  grid         7 of 7 items passed, 131 s
+   PASS  crossings    9 of 9 items passed, 288 s
+   PASS  equiv        6 of 6 items passed, 330 s
+   PASS  lvs          7 of 7 items passed, 620 s
+   PASS  bench        16 of 16 items passed, 829 s
+   PASS  coverage     5 of 5 items passed, 1228 s
+   PASS  macros       15 of 15 items passed, 1416 s
+   PASS  power        4 of 4 items passed, 1555 s
+   PASS  rtl          6 of 6 items passed, 1674 s
+   PASS  electrical   13 of 13 items passed, 1764 s
+   PASS  parasitics   3 of 3 items passed, 1766 s
+   PASS  corners      11 of 11 items passed, 1769 s
+   PASS  slack        36 of 36 items passed, 1771 s
+   PASS  ir           2 of 2 items passed, 1969 s
+   PASS  routing      6 of 6 items passed, 2366 s
+   PASS  gatesim      24 of 24 items passed, 2434 s
+   PASS  drc          3 of 3 items passed, 3066 s
+   PASS  mutants      2 of 2 items passed, 3394 s
+
+It was stopped 72 minutes in, during the timing audit (``clocks``, ``sdc``, ``constrained``,
+``exceptions``), when the flow changes of run T were ready and the machine's memory was needed for
+run 7. It wrote no ``report.json`` and no record.
+
+Run 7, whole, on layout T (release 1.1)
+---------------------------------------
+
+``make signoff-base SIGNOFF_ARGS="--record -j 5"`` in a fresh clone of commit 18f1e5e beside the
+locked limits, with an empty ``build/``. It rebuilt layout T from the sources and ran every
+project check (``check-flow``: setup 26.6 ps and hold 5.1 ps in both modes, ``check-targets``:
+21 passed, ``check-layout``: six of six including ``clock_gates``, ``scan_shift: PASS, 16 chains
+shift 256 bits each``, ``XPROP PASS: 4 of 4 runs``, ``equivalence: PASS``, and the RTL against
+04e48fc, ``equivalence: PASS``), then the command with ``--record``. The make target exited 0
+after 1 h 33 min of wall time.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 42 s
+   PASS  size         2 of 2 items passed, 48 s
+   PASS  structure    7 of 7 items passed, 76 s
+   PASS  design       14 of 14 items passed, 86 s
+   PASS  grid         7 of 7 items passed, 94 s
+   PASS  lvs          7 of 7 items passed, 622 s
+   PASS  equiv        6 of 6 items passed, 633 s
+   PASS  crossings    9 of 9 items passed, 1122 s
+   PASS  parasitics   3 of 3 items passed, 1216 s
+   PASS  electrical   13 of 13 items passed, 1216 s
+   PASS  slack        36 of 36 items passed, 1222 s
+   PASS  corners      11 of 11 items passed, 1222 s
+   PASS  rtl          6 of 6 items passed, 1376 s
+   PASS  coverage     5 of 5 items passed, 1471 s
+   PASS  macros       15 of 15 items passed, 2027 s
+   PASS  power        4 of 4 items passed, 2218 s
+   PASS  bench        16 of 16 items passed, 2410 s
+   PASS  ir           2 of 2 items passed, 2505 s
+   PASS  routing      6 of 6 items passed, 2610 s
+   PASS  gatesim      24 of 24 items passed, 3016 s
+   PASS  drc          3 of 3 items passed, 3549 s
+   PASS  mutants      2 of 2 items passed, 3920 s
+   PASS  exceptions   3 of 3 items passed, 5406 s
+   PASS  clocks       16 of 16 items passed, 5407 s
+   PASS  constrained  19 of 19 items passed, 5407 s
+   PASS  sdc          23 of 23 items passed, 5411 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS iser_sched: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures, written to ``runs/signoff.csv``: setup +34.3 ps at SS (``s2_select`` to the state
+pipeline of tile 0), hold +2.8 ps at FF, 88.06 mW on the workload at TT, 19,772 um² of cells,
+120,486 placed cells, IR drop 1.31% on VDD and 1.34% on VSS, clock-pin slew 41.7 ps at TT,
+port registers within 20.4 ps of the mean at SS, 98.85% of lines and 97.22% of branches, 29 of
+30 and 18 of 20 mutants. Release 1.0 recorded 100.79 mW and 20,076 um² of cells.
+
+The stepping B configuration was started on the same clone after this run (see
+``runs/stepping_b.rst``).

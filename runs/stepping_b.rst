@@ -174,3 +174,31 @@ for the three corners as a macro and both modes in timing, on both view sets. Th
 run is the one of commit 8a8b933. The later bench (commit 947eee1, class 1 on every connection in
 ``reset_core``) was judged on stepping B with ``--only design,bench``: 14 of 14 and 16 of 16
 items.
+
+Stepping B on layout T (release 1.1)
+------------------------------------
+
+The ECO scripts ran unchanged on the routed base of run T (``runs/power_recovery.rst``), built in
+a second build folder from commit 18f1e5e, with ``make stepping-b-gds stepping-b-equivalence
+compare-gds``. The RTL patches in ``eco/`` still apply exactly, since the clock gating of release
+1.1 touches none of their files (``slot_check.sv``, ``ring_node.sv``, ``ring_registers.sv``).
+
+.. code-block:: text
+
+   stepping_b: slot_reserve takes 0 spare gates and 0 spare flops, 0 cells against the limit of 30
+   stepping_b: sticky_reject takes 9 spare gates and 1 spare flops, 10 cells against the limit of 30
+   stepping_b: 38 touched nets to reroute
+   stepping_b: 0 router DRC violations
+   stepping_b: after the change, setup 26.6 ps (base 26.6), hold 5.1 ps (base 5.1)
+   compare_gds_layers: PASS  48 layers compared, none below M1 differs
+
+The equivalence proof printed ``equivalence: PASS`` for each of ``slot_reserve``,
+``sticky_reject`` and ``both``.
+
+``make signoff-b SIGNOFF_ARGS=--record`` then ran in the fresh clone of run 7 of
+``runs/signoff.rst`` (commit 18f1e5e). Its project checks all passed: ``equivalence: PASS`` for
+the three variants, ``scan_shift: PASS, 16 chains shift 256 bits each``, ``XPROP PASS: 4 of 4
+runs``, ``compare_gds_layers: PASS  48 layers compared, none below M1 differs``, ``read_views:
+PASS`` for every view of both revisions and ``check_view_corners: PASS`` on both sets. Its
+sign-off command had passed every check up to ``rtl`` when these records were written, and had
+not yet reached the timing audit.
