@@ -200,5 +200,6 @@ The equivalence proof printed ``equivalence: PASS`` for each of ``slot_reserve``
 the three variants, ``scan_shift: PASS, 16 chains shift 256 bits each``, ``XPROP PASS: 4 of 4
 runs``, ``compare_gds_layers: PASS  48 layers compared, none below M1 differs``, ``read_views:
 PASS`` for every view of both revisions and ``check_view_corners: PASS`` on both sets. Its
-sign-off command had passed every check up to ``rtl`` when these records were written, and had
-not yet reached the timing audit.
+sign-off command passed, 72 minutes in, every check that it had finished (``lock``, ``size``, ``placement``, ``structure``, ``grid``, ``design``, ``bench``, ``frozen``, ``coverage``, ``equiv``, ``parasitics``, ``electrical``, ``slack``, ``corners``, ``lvs``, ``crossings``, ``macros``, ``rtl``, ``gatesim``, ``drc``, ``power``, ``mutants``, ``routing``, ``ir``), and was still in
+the timing audit (``clocks``, ``sdc``, ``constrained``, ``exceptions``) when the session had to
+end, so it wrote no verdict and no record.
