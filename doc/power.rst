@@ -250,8 +250,16 @@ second receive stage, in the gap column.
 On release 1.1 (run T, 88.1 mW), the sign-off IR check gave 1.31% (9.18 mV) on VDD and 1.34%
 (9.38 mV) on VSS, both at a clock tree buffer in the north-east of the buffer table
 (``clkbuf_5_8__f_clk``, at 251.7, 166.0 um), against 1.21% and 1.24% on release 1.0. The drop
-rose although the power fell, and its peak moved from the receive stage to the tree. Why was not
-analysed, and 0.66% of each rail's budget is left.
+rose although the power fell, and its peak moved from the receive stage to the tree; 0.66% of
+each rail's budget is left. Reading the node voltages that this check wrote (sign-off run 7,
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of its out folder) shows a single spot: the
+peak lies at one BUFx12 of the clock tree, placed at the east end of its rows, and only
+five nodes on VDD and four on VSS, all beside that buffer, exceed 9.0 mV. Away from it the
+worst VDD drop is 8.64 mV (a repair buffer at 156.3, 64.0 um), and the receive stage in the gap
+column reads 8.53 mV on VDD and 8.95 mV on VSS at its worst flops, against release 1.0's peaks
+of 8.47 mV (1.21%) and 8.68 mV (1.24%). The peak rose by 0.7 mV on each rail: 0.4 to 0.5 mV of
+that is the one buffer's spot above the rest of the block, and the rest rose by 0.2 to 0.3 mV,
+for a cause that was not analysed. The tree builder places the buffer, and its place was not changed.
 
 What was run
 ============
