@@ -197,9 +197,29 @@ cell area (um²)                 19,922.7    19,771.7
 On the full RTL the flow changes gained less than on run Q's RTL, where they were developed
 (0.7 mW against 1.9 mW). The port buffers fell by 1.8 mW, but repair added 0.6 mW of buffers and
 0.2 mW of inverters on the wires that the buffers had driven, and the tree, with a fifth fewer
-buffers, drew as much as before. Why the tree did not gain on this RTL as it did on run Q's was
-not analysed. The clock gate check, which failed on run S, passes on run T. Run T is the layout of the
-whole sign-off runs of release 1.1.
+buffers, drew as much as before. Why the tree did not gain was read afterwards from the same two
+per-instance reports (run S's power check and sign-off run 7's), splitting the tree's buffers by
+the net that the tree builder names in each buffer's name, since it names each buffer after the
+root of its tree:
+
+==========================================  ==============  ==============
+Tree part (buffers, mW)                     S               T
+==========================================  ==============  ==============
+below a clock gate                          2,184, 1.754    1,520, 1.558
+on ``clk``, inner levels                    135, 1.692      393, 1.750
+on ``clk``, leaves                          798, 6.608      535, 6.869
+on ``ring_clk``                             13, 0.019       14, 0.019
+all (this split)                            3,130, 10.074   2,462, 10.197
+==========================================  ==============  ==============
+
+The parts below the gates, which the gates on their flops shortened, drew 0.2 mW less. The ungated
+tree on ``clk``, which switches on every cycle and draws four fifths of the tree's power, drew
+0.3 mW more: at the 60 ps aim its leaves are fewer and larger (mostly BUFx8 where S had BUFx4), and
+their switching power, which counts the wires and pins that they drive, rose from 4.00 to 4.18
+mW, while the inner levels took three times as many buffers. With a third fewer leaves, each
+drives more sinks over longer wires, which is the likely cause; the wire lengths were not
+measured, and no tree was built at another aim to test it. The clock gate check, which failed on
+run S, passes on run T. Run T is the layout of the whole sign-off runs of release 1.1.
 
 Outline
 -------
