@@ -200,6 +200,29 @@ The equivalence proof printed ``equivalence: PASS`` for each of ``slot_reserve``
 the three variants, ``scan_shift: PASS, 16 chains shift 256 bits each``, ``XPROP PASS: 4 of 4
 runs``, ``compare_gds_layers: PASS  48 layers compared, none below M1 differs``, ``read_views:
 PASS`` for every view of both revisions and ``check_view_corners: PASS`` on both sets. Its
-sign-off command passed, 72 minutes in, every check that it had finished (``lock``, ``size``, ``placement``, ``structure``, ``grid``, ``design``, ``bench``, ``frozen``, ``coverage``, ``equiv``, ``parasitics``, ``electrical``, ``slack``, ``corners``, ``lvs``, ``crossings``, ``macros``, ``rtl``, ``gatesim``, ``drc``, ``power``, ``mutants``, ``routing``, ``ir``), and was still in
-the timing audit (``clocks``, ``sdc``, ``constrained``, ``exceptions``) when the session had to
-end, so it wrote no verdict and no record.
+sign-off command passed every check that it had finished, 72 minutes in, and was still in the
+timing audit when the session had to end, so it wrote no verdict and no record.
+
+The same command ran again in that clone (``make signoff-b THREADS=8 SIGNOFF_ARGS=--record``,
+run 8 of ``runs/signoff.rst``). Its build was reused, since no input had changed; the project
+checks printed the same lines as above, and the sign-off command ended:
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 395 s
+   PASS  power        4 of 4 items passed, 1472 s
+   PASS  mutants      2 of 2 items passed, 1592 s
+   PASS  ir           2 of 2 items passed, 1673 s
+   PASS  exceptions   3 of 3 items passed, 4753 s
+   PASS  constrained  19 of 19 items passed, 4755 s
+   PASS  clocks       16 of 16 items passed, 4755 s
+   PASS  sdc          23 of 23 items passed, 4757 s
+   PASS  goals        13 of 13 items passed, 0 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS iser_sched_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Stepping B on layout T draws 87.91 mW on its workload (the base 88.06 mW), with 19,772 um2 of
+cells, setup +34.3 ps, hold +2.8 ps, IR drop 1.31% and 1.34%, clock-pin slew 41.7 ps at TT, port
+registers within 20.4 ps of the mean at SS, 29 of 30 and 18 of 20 mutants, and 98.86% of lines
+and 97.23% of branches. The make target exited 0 after 82 minutes. Its figures replace release
+1.0's stepping B rows in ``runs/signoff.csv``.
