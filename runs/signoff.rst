@@ -373,4 +373,51 @@ port registers within 20.4 ps of the mean at SS, 98.85% of lines and 97.22% of b
 30 and 18 of 20 mutants. Release 1.0 recorded 100.79 mW and 20,076 um² of cells.
 
 The stepping B configuration was started on the same clone after this run (see
-``runs/stepping_b.rst``).
+``runs/stepping_b.rst``) and stopped in its timing audit when the session ended.
+
+Run 8, whole, stepping B on layout T (release 1.1)
+--------------------------------------------------
+
+``make signoff-b THREADS=8 SIGNOFF_ARGS=--record`` in the clone of run 7 (commit 18f1e5e), whose
+build was reused, since no input had changed. Every project check of stepping B passed
+(equivalence of the three variants, scan shift, the four-state runs, no difference below M1,
+both view sets read back). The command passed every check it ran:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 66 s
+   PASS  size         2 of 2 items passed, 68 s
+   PASS  structure    7 of 7 items passed, 94 s
+   PASS  grid         7 of 7 items passed, 122 s
+   PASS  design       14 of 14 items passed, 257 s
+   PASS  equiv        6 of 6 items passed, 346 s
+   PASS  bench        16 of 16 items passed, 359 s
+   PASS  frozen       10 of 10 items passed, 395 s
+   PASS  crossings    9 of 9 items passed, 457 s
+   PASS  coverage     5 of 5 items passed, 458 s
+   PASS  lvs          7 of 7 items passed, 663 s
+   PASS  parasitics   3 of 3 items passed, 719 s
+   PASS  electrical   13 of 13 items passed, 719 s
+   PASS  slack        36 of 36 items passed, 726 s
+   PASS  corners      11 of 11 items passed, 726 s
+   PASS  macros       15 of 15 items passed, 864 s
+   PASS  rtl          6 of 6 items passed, 1061 s
+   PASS  gatesim      24 of 24 items passed, 1263 s
+   PASS  drc          3 of 3 items passed, 1419 s
+   PASS  power        4 of 4 items passed, 1472 s
+   PASS  routing      6 of 6 items passed, 1499 s
+   PASS  mutants      2 of 2 items passed, 1592 s
+   PASS  ir           2 of 2 items passed, 1673 s
+   PASS  exceptions   3 of 3 items passed, 4753 s
+   PASS  constrained  19 of 19 items passed, 4755 s
+   PASS  clocks       16 of 16 items passed, 4755 s
+   PASS  sdc          23 of 23 items passed, 4757 s
+   PASS  goals        13 of 13 items passed, 0 s
+   SIGNOFF PASS iser_sched_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures, written to ``runs/signoff.csv`` in place of release 1.0's stepping B rows: 87.91 mW
+on the workload at TT, 19,772 um² of cells, setup +34.3 ps, hold +2.8 ps, IR drop 1.31% and
+1.34%, clock-pin slew 41.7 ps at TT, port registers within 20.4 ps of the mean at SS, 98.86% of
+lines and 97.23% of branches, 29 of 30 and 18 of 20 mutants. The make target exited 0 after
+82 minutes.
