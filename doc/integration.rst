@@ -210,25 +210,32 @@ is named ``spare_<x>_<y>`` after its place in um and contains these RVT cells:
 * two SDFHx1 scan flops on the nearest ungated clock leaf, in the chains, with D tied
 * a TIELOx1, whose net ties the gate inputs and can serve an ECO as a tie-low net
 
-The two groups beside the ring registers (``spare_76_99`` and ``spare_76_110``) have their flops
-on ``ring_clk``.
+On run T the three groups beside the ring registers (``spare_76_17``, ``spare_90_5`` and
+``spare_90_17``) have their flops on ``ring_clk``, since each spare flop hangs on the nearest
+ungated leaf of its clock and the 13 leaves of ``ring_clk`` stand along the south edge (x 84 to
+103 um, y 3 to 20 um, read from run T's DEF). On run P of release 1.0 the two groups
+``spare_76_99`` and ``spare_76_110`` had theirs on ``ring_clk``.
 
 The ECO report of stepping B (``stepping_b.txt`` of the variant ``both``, made by
-``flow/stepping_b.tcl`` on run P) lists what each change takes. Slot reserve takes no spare cell.
-It moves the ``slots[0]`` input of the final OR in each of the eight ``slot_check`` copies to the
-tie-low net of a nearby group (``spare_134_41``, ``spare_177_41``, ``spare_134_75``,
-``spare_177_75``, ``spare_134_110``, ``spare_177_110``, ``spare_134_134`` and
-``spare_177_146``). Sticky reject takes 9 gates and one flop, 10 cells against the limit of 30.
+``flow/stepping_b.tcl`` on run T in the clone of sign-off run 7) lists what each change takes.
+Slot reserve takes no spare cell. It moves the ``slots[0]`` input of the final OR in each of the
+eight ``slot_check`` copies to the tie-low net of a nearby group (``spare_134_41``,
+``spare_177_41``, ``spare_134_75``, ``spare_177_75``, ``spare_134_110``, ``spare_177_110``,
+``spare_134_134`` and ``spare_177_134``). Sticky reject takes 9 gates and one flop, 10 cells
+against the limit of 30.
 
 =================  ============  ==================================================
 Group              Clock         Cells taken by sticky reject
 =================  ============  ==================================================
-``spare_76_110``   ``ring_clk``  ``flop0`` (``reject_sticky``), ``nand2``, ``nor2``,
+``spare_90_17``    ``ring_clk``  ``flop0`` (``reject_sticky``), ``nand2``, ``nor2``,
                                  ``aoi22``, ``inv``
-``spare_76_99``    ``ring_clk``  ``nand2``, ``nor2``, ``inv``
-``spare_76_122``   ``clk``       ``nand2``
-``spare_62_99``    ``clk``       ``nor2``
+``spare_90_5``     ``ring_clk``  ``nand2``, ``nor2``, ``inv``
+``spare_90_29``    ``clk``       ``nand2``
+``spare_76_17``    ``ring_clk``  ``nor2``
 =================  ============  ==================================================
+
+On run P the same cells came from ``spare_76_110``, ``spare_76_99``, ``spare_76_122`` and
+``spare_62_99``, and slot reserve's last tie from ``spare_177_146``.
 
 The other 282 groups are untouched, and so are the remaining cells of the four groups above. In
 the floorplan of ``runs/placement_1024.rst``, 27 groups stand in the attribute column (x below

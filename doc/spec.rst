@@ -973,10 +973,12 @@ of run P, in ``build/stepping_b/VARIANT/final/stepping_b.txt``.
      - 0
      - 8 OR inputs, each tied to the nearest spare group's tie-low net
    * - sticky reject
-     - 3 NAND2, 3 NOR2, 1 AOI22, 2 INV (groups ``spare_76_110``, ``spare_76_122``,
-       ``spare_76_99`` and ``spare_62_99``)
+     - 3 NAND2, 3 NOR2, 1 AOI22, 2 INV (release 1.1, run T: groups ``spare_90_17``,
+       ``spare_90_5``, ``spare_90_29`` and ``spare_76_17``; release 1.0, run P:
+       ``spare_76_110``, ``spare_76_122``, ``spare_76_99`` and ``spare_62_99``)
      - 9
-     - 1 (``spare_76_110_flop0``, which stays in chain 15)
+     - 1 (``spare_90_17_flop0`` on run T, ``spare_76_110_flop0`` on run P, each staying in
+       chain 15)
      - 19 spare inputs taken off their tie nets, and 3 reply-data loads moved to the new bit 5
        net
    * - both
