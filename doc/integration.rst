@@ -10,7 +10,7 @@ are specified in ``interface.rst``.
 
 The figures below are measured on run T, the base layout of release 1.1
 (``runs/power_recovery.rst``), unless a figure names another run. The base of release 1.1 passed
-its whole sign-off run (run 7 of ``runs/signoff.rst``), release 1.1 is not cut yet, and
+its whole sign-off run (run 7 of ``runs/signoff.rst``), release 1.1 (commit fabcc7b) passed the release bars on both revisions (run 9), and
 ``README.rst`` lists what is open.
 
 Outline and pins

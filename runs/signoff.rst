@@ -421,3 +421,100 @@ on the workload at TT, 19,772 um² of cells, setup +34.3 ps, hold +2.8 ps, IR dr
 1.34%, clock-pin slew 41.7 ps at TT, port registers within 20.4 ps of the mean at SS, 98.86% of
 lines and 97.23% of branches, 29 of 30 and 18 of 20 mutants. The make target exited 0 after
 82 minutes.
+
+Run 9, release 1.1, both revisions, from a fresh clone
+------------------------------------------------------
+
+``make signoff THREADS=6 SIGNOFF_ARGS=--release`` in a fresh clone of commit fabcc7b, beside the
+locked limits and with ``build/`` linked to a new empty folder: synthesis, the flow to GDS, the
+views and every script of the project for the base, then ``signoff run signoff/iser_sched.toml
+--release``, then the stepping B variants, their scripts and ``signoff run
+signoff/iser_sched_b.toml --release``. The release bars compare the figures with
+``runs/signoff.csv``, which holds run 7's base figures and run 8's stepping B figures, and allow
+no open item. Layout T came out identical to run 7's (DEF checksum fa404db2).
+
+Every project check of the base passed (``check_flow`` 7 and 3 passed, ``check_targets`` 21
+passed, utilization 57.4% of the fixed outline, receive stages 704 of 704 bits, clock tree and
+clock gates, SLVT 2.5%, spare cells, ``scan_shift: PASS``, ``XPROP PASS: 4 of 4 runs``, the final
+netlist and the RTL against 04e48fc both ``EQUIVALENT``). The base:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 60 s
+   PASS  placement    4 of 4 items passed, 64 s
+   PASS  structure    7 of 7 items passed, 94 s
+   PASS  design       14 of 14 items passed, 94 s
+   PASS  grid         7 of 7 items passed, 112 s
+   PASS  bench        16 of 16 items passed, 204 s
+   PASS  equiv        6 of 6 items passed, 214 s
+   PASS  crossings    9 of 9 items passed, 288 s
+   PASS  coverage     5 of 5 items passed, 292 s
+   PASS  lvs          7 of 7 items passed, 559 s
+   PASS  parasitics   3 of 3 items passed, 772 s
+   PASS  electrical   13 of 13 items passed, 772 s
+   PASS  corners      11 of 11 items passed, 779 s
+   PASS  slack        36 of 36 items passed, 781 s
+   PASS  macros       15 of 15 items passed, 854 s
+   PASS  rtl          6 of 6 items passed, 857 s
+   PASS  gatesim      24 of 24 items passed, 909 s
+   PASS  power        4 of 4 items passed, 1147 s
+   PASS  drc          3 of 3 items passed, 1244 s
+   PASS  mutants      2 of 2 items passed, 1373 s
+   PASS  ir           2 of 2 items passed, 1455 s
+   PASS  routing      6 of 6 items passed, 1512 s
+   PASS  exceptions   3 of 3 items passed, 5366 s
+   PASS  constrained  19 of 19 items passed, 5367 s
+   PASS  clocks       16 of 16 items passed, 5368 s
+   PASS  sdc          23 of 23 items passed, 5370 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS iser_sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures: 88.06 mW, 19,772 um² of cells, setup +34.3 ps, hold +2.8 ps, 98,367 synthesized
+cells, 1.1283e6 um of wire.
+
+Stepping B, in the same run, after its project checks (``equivalence: PASS`` for the three
+variants, ``scan_shift: PASS, 16 chains shift 256 bits each``, ``XPROP PASS: 4 of 4 runs``,
+``compare_gds_layers: PASS  48 layers compared, none below M1 differs``, ``read_views: PASS`` for
+every view and ``check_view_corners: PASS`` on both view sets):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 60 s
+   PASS  placement    4 of 4 items passed, 78 s
+   PASS  structure    7 of 7 items passed, 79 s
+   PASS  grid         7 of 7 items passed, 124 s
+   PASS  crossings    9 of 9 items passed, 288 s
+   PASS  design       14 of 14 items passed, 343 s
+   PASS  bench        16 of 16 items passed, 366 s
+   PASS  equiv        6 of 6 items passed, 452 s
+   PASS  coverage     5 of 5 items passed, 471 s
+   PASS  frozen       10 of 10 items passed, 489 s
+   PASS  lvs          7 of 7 items passed, 708 s
+   PASS  parasitics   3 of 3 items passed, 790 s
+   PASS  electrical   13 of 13 items passed, 791 s
+   PASS  slack        36 of 36 items passed, 799 s
+   PASS  corners      11 of 11 items passed, 799 s
+   PASS  rtl          6 of 6 items passed, 1040 s
+   PASS  macros       15 of 15 items passed, 1186 s
+   PASS  gatesim      24 of 24 items passed, 1313 s
+   PASS  drc          3 of 3 items passed, 1693 s
+   PASS  power        4 of 4 items passed, 1734 s
+   PASS  routing      6 of 6 items passed, 1854 s
+   PASS  mutants      2 of 2 items passed, 1861 s
+   PASS  ir           2 of 2 items passed, 2001 s
+   PASS  exceptions   3 of 3 items passed, 5508 s
+   PASS  clocks       16 of 16 items passed, 5509 s
+   PASS  constrained  19 of 19 items passed, 5510 s
+   PASS  sdc          23 of 23 items passed, 5512 s
+   PASS  goals        13 of 13 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS iser_sched_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal those of run 8: 87.91 mW, 19,772 um² of cells, IR drop 1.31% and 1.34%, 29 of
+30 and 18 of 20 mutants, 98.86% of lines and 97.23% of branches. The make target exited 0 after
+3 h 14 min of wall time (11,651 s), the base sign-off command taking 1 h 30 min and that of
+stepping B 1 h 32 min. Both revisions of release 1.1 therefore pass the release bars, with
+``power_mw`` at most 92.0 and ``cell_area_um2`` at most 20,100. ``signoff/pending`` is empty.
