@@ -40,8 +40,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.8,
-      "target_ns": 0.8
+      "period_ns": 0.714,
+      "target_ns": 0.714
     },
     {
       "port": "ring_clk",

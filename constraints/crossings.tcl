@@ -21,19 +21,22 @@ set sync_first_stages {*_sync.stage[0]*}
 set core_receivers [registers_on clk [list $sync_first_stages u_ring_access.*]]
 set ring_receivers [registers_on ring_clk [list $sync_first_stages u_ring_node.*]]
 
+# Bound the crossings and reset pins by one functional core clock period (ps), in both modes.
+set crossing_bound 714
+
 # Bound the reset pins, which reach only the first stage of their synchronizers.
-set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # Drop hold on the reset pins, which may change at any time against either clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Bound the crossings into ring_clk: single bits into synchronizers, and the access replies and
 # event messages that a synchronized handshake releases while the core holds them still.
-set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to $ring_receivers
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $ring_receivers
 # Drop hold on the crossings into ring_clk, whose launch and capture edges are unrelated.
 set_false_path -hold -from [get_clocks clk] -to $ring_receivers
 
 # Bound the crossings into clk: single bits into synchronizers, and the ring access request
 # that a synchronized handshake releases while the ring node holds it still.
-set_max_delay 800 -ignore_clock_latency -from [get_clocks ring_clk] -to $core_receivers
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to $core_receivers
 # Drop hold on the crossings into clk, whose launch and capture edges are unrelated.
 set_false_path -hold -from [get_clocks ring_clk] -to $core_receivers

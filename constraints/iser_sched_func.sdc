@@ -2,8 +2,8 @@
 set constraint_mode func
 set constraint_dir [file dirname [info script]]
 
-# core clock
-create_clock -name clk -period 800 [get_ports clk]
+# core clock, 1.4 GHz
+create_clock -name clk -period 714 [get_ports clk]
 
 # register ring clock
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]

@@ -9,13 +9,14 @@ cells = 170000
 ir_drop_pct = 2.0
 
 [timing]
-max_delay_ns = 0.8
+max_delay_ns = 0.714
 
-# core clock at SS, 0.63 V, 100 C
+# core clock at SS, 0.63 V, 100 C: 1.25 GHz in the specification, 1.4 GHz for the speed grade of
+# release 1.2, which serves the 1.25 GHz part with the same layout
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 0.8
+period_ns = 0.714
 uncertainty_ns = [0.008, 0.025]
 
 # register ring, asynchronous
@@ -119,11 +120,14 @@ max = 6
 figure = "die_area_um2"
 max = 63100
 
-# power recovery for release 1.1: the sustained workload at TT, no growth in cell area
+# speed grade of release 1.2, the sustained workload at TT at 1.4 GHz: release 1.1's bar of
+# 92.0 mW with its standard-cell part (52.8 mW) scaled by 800/714 and the macros' 39.2 mW as given,
+# so no more energy per cycle than release 1.1 was allowed
 [[goal]]
 figure = "power_mw"
-max = 92.0
+max = 98.4
 
+# speed grade of release 1.2: cells within the fixed outline at about 59% utilization
 [[goal]]
 figure = "cell_area_um2"
-max = 20100
+max = 21000
