@@ -33,3 +33,16 @@ scan-shift:
 	python3 scripts/scan_shift_setup.py --chains $(CHECK_CHAINS) --netlist $(SCAN_DIR)/$(DESIGN).v --out $(SCAN_DIR)
 	$(POPPY) sim -f $(SCAN_DIR)/scan_shift.f --top scan_shift_tb --seed $(SCAN_SEED) --timescale 1ns/1ps \
 	    +chain_lengths=$(SCAN_DIR)/chain_lengths.txt 2>&1 | tee $(SCAN_DIR)/scan_shift.log
+
+# Setup census of a layout at the slow corner, by unit, with the functional constraints
+CENSUS_DB ?= $(BUILD)/eco/$(DESIGN).odb
+CENSUS_SPEF ?= $(BUILD)/eco/extracted.spef
+CENSUS_OUT ?= $(BUILD)/census/timing_census.txt
+
+.PHONY: timing-census
+timing-census:
+	@mkdir -p $(dir $(CENSUS_OUT))
+	FLOW_HOOKS=tools/hooks FLOW_STAGE=census FLOW_STAGE_DIR=$(dir $(CENSUS_OUT)) FLOW_INPUT=$(CENSUS_DB) FLOW_CORNERS=ss \
+	    FLOW_SDC= CENSUS_SDC=$(FUNC_SDC) CENSUS_SPEF=$(CENSUS_SPEF) $(LAYPNR) -threads $(THREADS) -no_splash -exit \
+	    scripts/timing_census.tcl > $(CENSUS_OUT) 2>&1; status=$$?; \
+	    sed -n '/^WNS/,/^worst path/p' $(CENSUS_OUT) | grep -v '^worst path'; tail -1 $(CENSUS_OUT); exit $$status
