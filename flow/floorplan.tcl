@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
 }
 
 # Estimate the utilization of the fixed outline for the cells as placed: the scan swap grows every
-# DFFHQN to its SDFH twin, and spares (2.5%) and repair (8%) come on top.
+# DFFHQN to its SDFH twin, and the spare cells and the repairs come on top.
 set row_height 0.27
 set site_width 0.054
 set scan_growth 0.0
@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
         set scan_growth [expr {$scan_growth + double([$twin getWidth] - [$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
 }
-set placed_cell_area [expr {($cell_area + $scan_growth) * 1.025 + $cell_area * 0.08}]
+set placed_cell_area [expr {($cell_area + $scan_growth) * (1.0 + $spare_share) + $cell_area * $repair_share}]
 puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, placed cells about %.0f um2, macros %.0f um2, core %.3f x %.3f um, about %.1f%% utilized" \
     $cell_area $scan_growth $placed_cell_area $macro_area $core_width $core_height \
     [expr {100.0 * ($placed_cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -17,6 +17,14 @@ set sdc_file constraints/iser_sched_flow.sdc
 set core_width 317.466
 set core_height 198.720
 
+# floorplan: the shares of the cell area that the utilization estimate adds for the spare cells
+# and for the port buffers, taps and repairs
+# The spare cells are 2% of the cell area by the specification, and whole groups every 40 um
+# round that up to about 2.5%. The 8% is the estimate with which the outline was fixed at RTL
+# freeze, and the placed utilization came out at 58.0% with it.
+set spare_share 0.025
+set repair_share 0.08
+
 # floorplan: macro channels and row keep-outs (um)
 set bank_channel 26.0
 set buffer_channel 14.0
