@@ -102,6 +102,8 @@ set histogram {}
 set failing {}
 set worst {}
 set worst_path {}
+set near {}
+set near_margin 20.0
 set parts {}
 set total_negative 0.0
 set failing_count 0
@@ -123,29 +125,34 @@ foreach path $paths {
     if {$slack < $worst_slack} {
         set worst_slack $slack
     }
+    if {$slack >= $near_margin} {
+        continue
+    }
+    set unit [unit_of $end]
+    dict incr near $unit
+    if {![dict exists $worst $unit] || $slack < [dict get $worst $unit]} {
+        dict set worst $unit $slack
+        dict set worst_path $unit $path
+    }
     if {$slack >= 0} {
         continue
     }
     set total_negative [expr {$total_negative + $slack}]
     incr failing_count
-    set unit [unit_of $end]
     dict incr failing $unit
     dict incr parts [list $unit [part_of $end]]
-    if {![dict exists $worst $unit] || $slack < [dict get $worst $unit]} {
-        dict set worst $unit $slack
-        dict set worst_path $unit $path
-    }
 }
 
 # table of units, worst first
 puts ""
 puts [format "WNS %.1f ps, TNS %.2f ns, %d failing endpoints" $worst_slack [expr {$total_negative / 1000.0}] $failing_count]
 puts ""
-puts [format "%-44s %8s %11s" unit failing "worst (ps)"]
+puts [format "%-44s %8s %8s %11s" unit failing "below +[format %.0f $near_margin]" "worst (ps)"]
 foreach unit [lsort -command {apply {{a b} {
     expr {[dict get $::worst $a] < [dict get $::worst $b] ? -1 : 1}
 }}} [dict keys $worst]] {
-    puts [format "%-44s %8d %11.1f" $unit [dict get $failing $unit] [dict get $worst $unit]]
+    set count [expr {[dict exists $failing $unit] ? [dict get $failing $unit] : 0}]
+    puts [format "%-44s %8d %8d %11.1f" $unit $count [dict get $near $unit] [dict get $worst $unit]]
 }
 
 # failing endpoints by part of each unit, largest first
