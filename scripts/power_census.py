@@ -76,7 +76,7 @@ def read_power(path):
         if len(fields) != 6:
             fail(f"power report line {number} has {len(fields)} fields")
         try:
-            power[fields[0]] = (fields[1], float(fields[5]))
+            power[fields[0]] = (fields[1], float(fields[5]), float(fields[4]))
         except ValueError:
             fail(f"power report line {number} has no number in total_w")
     if not power:
@@ -198,12 +198,18 @@ def main():
         "inserted by timing repair",
         "from synthesis or logic rebuilt by repair",
     ))
+    thresholds = collections.OrderedDict((key, [0, 0.0, 0.0]) for key in ("SL", "L", "R", "macro"))
     total = 0.0
     for name, (cell, connections) in instances.items():
         if is_filler(cell):
             continue
         watts = power[name][1]
         total += watts
+        threshold = re.search(r"_ASAP7_75t_(SL|L|R)$", cell)
+        threshold = thresholds[threshold.group(1) if threshold else "macro"]
+        threshold[0] += 1
+        threshold[1] += watts
+        threshold[2] += power[name][2]
         if is_flop(cell) and name.startswith("spare_"):
             key = "spare flops"
         elif is_flop(cell):
@@ -269,6 +275,14 @@ def main():
     lines += ["Other inverters by origin:", "", rule, f"{'Origin':<{origin_width}}  {'Instances':>9}  {'Power (mW)':>10}", rule]
     for key, (count, watts) in inverter_origins.items():
         lines.append(f"{key:<{origin_width}}  {count:>9,}  {watts * 1e3:>10.2f}")
+    lines += [rule, ""]
+    # Fill and decap cells are left out, as in the classes above.
+    rule = "=" * 10 + "  " + "=" * 9 + "  " + "=" * 10 + "  " + "=" * 12
+    lines += ["By threshold voltage:", "", rule,
+              f"{'Threshold':<10}  {'Instances':>9}  {'Power (mW)':>10}  {'Leakage (uW)':>12}", rule]
+    for key, (count, watts, leakage) in thresholds.items():
+        label = {"SL": "SLVT", "L": "LVT", "R": "RVT"}.get(key, key)
+        lines.append(f"{label:<10}  {count:>9,}  {watts * 1e3:>10.2f}  {leakage * 1e6:>12.1f}")
     lines += [rule, ""]
     unit_width = max([len(unit) for unit in holding_units] + [4])
     rule = "=" * unit_width + "  " + "=" * 9 + "  " + "=" * 10
