@@ -81,9 +81,43 @@ foreach buffer [$block getInsts] {
     }
 }
 
+# Shrink the hold cells on the latest paths where the routed wires leave more hold slack than
+# the margin. Hold is repaired on the estimates after the tree, which pad some input ports by
+# twice what the extracted wires need, and those paths then set the worst setup slack.
+set shrunk {}
+foreach path [find_timing_paths -path_delay max -slack_max $hold_trim_setup -group_path_count 1000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        set original [[$inst getMaster] getName]
+        set size [lsearch -exact $hold_cells $original]
+        if {$size <= 0 || [dict exists $shrunk $inst]} {
+            continue
+        }
+        foreach smaller [lrange $hold_cells 0 [expr {$size - 1}]] {
+            $inst swapMaster [[ord::get_db] findMaster $smaller]
+            if {[get_property $pin slack_min] >= $eco_hold_margin} {
+                dict set shrunk $inst $smaller
+                break
+            }
+        }
+        if {![dict exists $shrunk $inst]} {
+            $inst swapMaster [[ord::get_db] findMaster $original]
+        } else {
+            puts [format "eco: %s %s to %s on a path at %.1f ps" [$inst getName] $original $smaller \
+                [get_property $path slack]]
+        }
+    }
+}
+puts "eco: [dict size $shrunk] hold cells shrunk"
+
 # Repair only where the routed design misses, or holds less than the ECO's hold margin;
 # otherwise the database passes through.
-if {$setup_before < 0 || $hold_before < $eco_hold_margin || [dict size $resized] > 0} {
+if {$setup_before < 0 || $hold_before < $eco_hold_margin || [dict size $resized] > 0 || [dict size $shrunk] > 0} {
     # Note where every cell stands, to find the nets that the repair touches.
     set before {}
     foreach inst [$block getInsts] {

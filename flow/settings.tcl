@@ -94,7 +94,12 @@ set macro_clock_delay 40.0
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ECO: hold slack kept on the extracted wires, for the difference to the sign-off extraction (ps)
-set eco_hold_margin 5
+# Sign-off read an input port's hold up to 6.6 ps below the ECO's extraction at 714 ps, since it
+# may pick another register as the port budgets' reference.
+set eco_hold_margin 8
+
+# ECO: setup slack below which the hold cells of a path are shrunk where hold allows (ps)
+set hold_trim_setup 30
 
 # ECO: SRAM clock buffers nearer than this to an end of the window are resized (ps), among these
 set macro_clock_trim 3.0
