@@ -46,7 +46,7 @@ Ports
      - in
      - 1
      - south
-     - core clock, 1.25 GHz (10 ns in shift)
+     - core clock, 1.4 GHz, or 1.25 GHz on the slower speed grade (10 ns in shift)
    * - ``rst_n``
      - in
      - 1

@@ -12,9 +12,9 @@ host. Every inbound RDMA Read request and RDMA Write first packet is checked aga
 buffer within a fixed five cycles. The receive path's 704-bit packet bus crosses the block from west
 to east through exactly two register stages.
 
-The block is built in ASAP7 for a 1.25 GHz core clock and is laid out flat as one level. The ports,
-beat layouts, register map and the outcome of colliding requests are given in the interface
-specification (``interface.rst``).
+The block is built in ASAP7 for a 1.4 GHz core clock and is laid out flat as one level. The slower
+speed grade runs the same layout at 1.25 GHz. The ports, beat layouts, register map and the outcome
+of colliding requests are given in the interface specification (``interface.rst``).
 
 Data flow
 =========
@@ -216,7 +216,7 @@ Clocks and modes
      - ``shift``
      - Use
    * - ``clk``
-     - 0.8 ns (1.25 GHz)
+     - 0.714 ns (1.4 GHz)
      - 10 ns
      - core logic and every macro port
    * - ``ring_clk``
@@ -224,15 +224,17 @@ Clocks and modes
      - 10 ns
      - register ring, asynchronous to ``clk``
 
-In ``func`` mode the core runs at 1.25 GHz, which carries 800 Gb/s on the 640 data bits of the
-receive bus. In ``shift`` mode the tester drives both clocks at 100 MHz with ``scan_en`` at 1.
+In ``func`` mode the core runs at 1.4 GHz, the faster of the chip's two speed grades. The slower
+part runs the same layout at 1.25 GHz (0.8 ns), which carries 800 Gb/s on the 640 data bits of
+the receive bus, and every path on ``clk`` below has 86 ps more there. In ``shift`` mode the
+tester drives both clocks at 100 MHz with ``scan_en`` at 1.
 Setup is met at SS (0.63 V, 100 C) and hold at SS and FF, with 25 ps of setup uncertainty and 8 ps
 of hold uncertainty on every clock, 5% OCV on the cells and 10% on the SRAMs. The SRAM views are
 typical only, so every figure that rests on them is an estimate.
 
 Every path between ``clk`` and ``ring_clk`` goes through a synchronizer (``sync_cell``) or carries
-data held stable by a request and acknowledge handshake. These paths are bounded to 0.8 ns with
-``set_max_delay``.
+data held stable by a request and acknowledge handshake. These paths are bounded to one period
+of ``clk``, 0.714 ns, with ``set_max_delay``.
 
 Memories
 ========
@@ -288,12 +290,12 @@ regfile case, and the buffer and attribute banks issue at most one access per cy
 
 For power and IR analysis each regfile and each 256x128 macro counts 1.5 mW and each 256x32 macro
 0.8 mW, 39.2 mW in all at 1,024 connections (16 x 1.5 + 8 x 1.5 + 4 x 0.8; 66.4 mW at 2,048). The
-kit's Liberty views also give each macro clock pin 1.345 pJ an edge, about 3.4 mW at 1.25 GHz,
-which would count the macros several times over. Power and IR analysis therefore read run-time
-copies of the three views with their power groups removed, written by
-``scripts/strip_power_groups.py`` (``make macro-libs``) into ``build/macro_libs/`` and named under
-``[[macro]]`` in ``signoff/iser_sched.toml``, so the figures above stand alone. ``power.rst``
-gives the budget and the drop.
+kit's Liberty views also give each macro clock pin 1.345 pJ on every rising and every falling
+edge, 2 x 1.345 pJ x 1.4 GHz = 3.8 mW a pin (3.4 mW at 1.25 GHz), which would count the macros
+several times over. Power and IR analysis therefore read run-time copies of the three views with
+their power groups removed, written by ``scripts/strip_power_groups.py`` (``make macro-libs``) into
+``build/macro_libs/`` and named under ``[[macro]]`` in ``signoff/iser_sched.toml``, so the figures
+above stand alone. ``power.rst`` gives the budget and the drop.
 
 Connection state and buffer entries
 ===================================
@@ -608,12 +610,14 @@ way. ``ring_access`` turns state accesses into H operations and attribute access
 Events cross from the core to the ring domain on a second handshake of the same kind. Each message
 carries the number of rejected verdicts since the last message (8 bits, held at 255 until sent) and
 the error event bits [4:0]. Its arrival in the ring domain is the reject pulse, which adds the count
-to the reject counter and ORs the bits into the error status. One four-phase cycle of this handshake
-takes at most about 67 ns (two passes through the two-stage ``ring_clk`` synchronizer at up to
-30 ns each, and two through the three-stage ``clk`` synchronizer at up to 3.2 ns each, plus one
-``clk`` cycle), which is 84 ``clk`` cycles. At one check per cycle a message therefore carries at
-most 84 rejects against the 255 that the count holds, a margin of three times. The count would
-stop at 255 only with ``ring_clk`` below about 30 MHz.
+to the reject counter and ORs the bits into the error status. At 1.4 GHz one four-phase cycle of
+this handshake takes at most about 66 ns (two passes through the two-stage ``ring_clk``
+synchronizer at up to 30 ns each, two through the three-stage ``clk`` synchronizer at up to
+2.86 ns each, and one ``clk`` cycle of 0.714 ns), which is about 93 ``clk`` cycles. At one check
+per cycle a message therefore carries at most about 93 rejects against the 255 that the count
+holds, a margin of 2.7 times. The count would stop at 255 only with ``ring_clk`` below about
+34 MHz. On the 1.25 GHz part the cycle takes 67.2 ns (84 ``clk`` cycles), and the count would stop
+only below about 30 MHz.
 
 Pass-through
 ------------
@@ -701,28 +705,39 @@ per direction (``reset_control``).
 The core half of every crossing is reset by ``core_rst | core_req | core_ack | ring_req_seen`` and
 the ring half by ``ring_rst | ring_req | ring_ack | core_req_seen``. Because ``core_req`` holds
 itself until the acknowledge returns, neither reset has to last long enough to cover the far
-domain. The fixed hold after each reset (48 ``clk`` cycles is 38.4 ns, longer than the 30 ns in
-which the ring side samples the request) keeps the request from being cleared by an acknowledge
-that the synchronizer still holds from before the reset, or from power-up.
+domain. The fixed hold after each reset keeps the request from being cleared by an acknowledge
+that the synchronizer still holds from before the reset, or from power-up. The hold must outlast
+the 30 ns in which the ring side samples the request, and 48 ``clk`` cycles are 34.3 ns at 1.4 GHz.
 
-From the rise of ``core_req`` the handshake takes at most 30 ns to reach ``core_req_seen`` (one
-``ring_clk`` edge for phase and two stages), 3.2 ns to return as ``core_ack`` (one ``clk`` edge
-and three stages), 0.8 ns to clear ``core_req``, and the same 30 + 3.2 ns on the way down, 67.2 ns
-in all, and the hold can delay the clear to 41.6 ns after the rise. After a pulse of minimum
-length the core halves are out of reset at most about 80 ns after ``rst_n`` falls, while the core
-itself is ready no earlier than about 108 ns after it (the sweep alone takes 102.4 ns). After a
-longer pulse they are out of reset at most about 76 ns after ``rst_n`` rises, against at least
-105 ns for the core. An access to a core register after the sweep
-therefore always finds the crossing ready. The ring handshake takes
-at most 3.2 + 30 + 10 + 3.2 + 30 = 76.4 ns from the rise of ``ring_req``, and the ring halves are
-out of reset at most about 12 ``ring_clk`` cycles after ``ring_rst_n`` rises. Until then the ring node
-answers core accesses with an error reply.
+The figures that follow are for 1.4 GHz, a ``clk`` cycle of 0.714 ns. From the rise of ``core_req``
+the handshake takes at most 30 ns to reach ``core_req_seen`` (one ``ring_clk`` edge for phase and
+two stages), 2.86 ns to return as ``core_ack`` (one ``clk`` edge and three stages), one cycle to
+clear ``core_req``, and the same 30 + 2.86 ns on the way down, which is
+30 + 2.86 + 0.71 + 30 + 2.86 = 66.4 ns in all. The hold can delay the clear to 52 cycles (37.1 ns)
+after the rise. After a pulse of minimum length the core halves are out of reset at most about
+74 ns after ``rst_n`` falls, while the core itself is ready no earlier than about 135 cycles (96 ns)
+after it, because the sweep alone takes 128 cycles (91.4 ns). After a longer pulse they are out of
+reset at most about 71 ns after ``rst_n`` rises, against at least 131 cycles (94 ns) for the core.
+An access to a core register after the sweep therefore always finds the crossing ready.
+
+From the rise of ``ring_req`` the ring handshake needs at most 2.86 + 30 + 10 = 42.9 ns to clear
+it and 2.86 + 30 = 32.9 ns more on the way down. The hold keeps ``ring_req`` up for the length of
+``ring_rst`` and 3 more ``ring_clk`` cycles, which is at least 50 ns and up to 70 ns after a pulse
+of minimum length, so the clear always waits for the hold. The ring halves are out of reset at
+most about 12 ``ring_clk`` cycles after ``ring_rst_n`` rises. Until then the ring node answers core
+accesses with an error reply.
+
+On the 1.25 GHz part every term in ``clk`` cycles is 12% longer. The hold is 38.4 ns and the core
+handshake 67.2 ns. After a minimum pulse the core halves are out of reset about 80 ns after
+``rst_n`` falls, against 108 ns for the core, and after a longer pulse about 76 ns after ``rst_n``
+rises, against 105 ns. Every comparison in this section holds there with more margin.
 
 Minimum reset lengths
 ---------------------
 
-``rst_n`` must be low for at least 4 ``clk`` cycles (3.2 ns) and ``ring_rst_n`` for at least 3
-``ring_clk`` cycles (30 ns). A longer pulse is always allowed. The figures are derived as follows.
+``rst_n`` must be low for at least 4 ``clk`` cycles (2.86 ns at 1.4 GHz, 3.2 ns at 1.25 GHz, so a
+3.2 ns pulse serves both parts) and ``ring_rst_n`` for at least 3 ``ring_clk`` cycles (30 ns). A
+longer pulse is always allowed. The figures are derived as follows.
 
 #. Sampling. The pin is asynchronous, so the first synchronizer stage samples it cleanly only at an
    edge that lies inside the pulse with setup and hold to spare, and the edge at each end of the
@@ -745,17 +760,18 @@ tests run each reset at exactly the specified length.
 Sweep and readies
 -----------------
 
-When the core leaves reset, every state bank writes its 128 words to zero, all banks in parallel,
-in 128 cycles (102.4 ns), and every flag (P, W, S, C and B) is cleared. ``sweep_done`` rises 130
-cycles after the internal reset ends: one cycle in the sweep's own reset register, the 128 writes,
-and one cycle because the tiles see the sweep a cycle late. While the core is in reset or sweeping, every core input holds its ready low
-(``doorbell_ready``, ``desc_tready``, ``rsp_tready``, ``send_cpl_ready`` and ``check_ready``), and
-every core output valid is 0. ``doorbell_ready`` also stays low while RUN is 0.
+When the core leaves reset, every state bank writes its 128 words to zero, all banks in parallel, in
+128 cycles (91.4 ns at 1.4 GHz), and every flag (P, W, S, C and B) is cleared. ``sweep_done`` rises
+130 cycles after the internal reset ends: one cycle in the sweep's own reset register, the 128
+writes, and one cycle because the tiles see the sweep a cycle late. While the core is in reset or
+sweeping, every core input holds its ready low (``doorbell_ready``, ``desc_tready``, ``rsp_tready``,
+``send_cpl_ready`` and ``check_ready``), and every core output valid is 0. ``doorbell_ready`` also
+stays low while RUN is 0.
 
-From the rise of ``rst_n`` the readies come up after one edge for phase, three synchronizer
-stages, one reset-tree register, the 128 sweep cycles and the ready register, about 134 ``clk``
-cycles (107 ns). This is a plan value, and the testbench takes the rise of the readies or sweep
-status bit 0 as the end of the reset.
+From the rise of ``rst_n`` the readies come up after one edge for phase, three synchronizer stages,
+one reset-tree register, the 128 sweep cycles and the ready register, about 134 ``clk`` cycles
+(96 ns at 1.4 GHz, 107 ns at 1.25 GHz). This is a plan value, and the testbench takes the rise of
+the readies or sweep status bit 0 as the end of the reset.
 
 Stepping B
 ==========
@@ -1221,13 +1237,13 @@ Every port is registered close to its pin. Inputs are driven by BUFx4_ASAP7_75t_
      - Left inside (period less delay and 25 ps)
    * - south (host side)
      - 320 ps
-     - 455 ps, pin to register or register to pin
+     - 369 ps, pin to register or register to pin
    * - north (network side)
      - 360 ps
-     - 415 ps
+     - 329 ps
    * - pass-through, each side
      - 400 ps
-     - 375 ps
+     - 289 ps
    * - ring on ``ring_clk``
      - 4 ns
      - 5.975 ns
@@ -1240,10 +1256,10 @@ Bank pipeline
 S1 is the path from the regfile's clock through its read data and the CAM select to the S1
 register. It has the period plus the 30 to 60 ps by which the macros' clock arrives early, less
 25 ps of uncertainty and the register's setup, against about 240 ps of clock-to-data with derate,
-which leaves about 500 ps for the three-way select and the wire. The macros' input paths lose the
-same time, so a path into a macro has 800 - 60 - 50 - 25 = 665 ps. S2 holds the bypass select, the 32-bit serial
-compares and saturating additions and the flag values, within one cycle less clock-to-output,
-setup and uncertainty. These are plan values from the macros' typical views.
+which leaves about 415 ps for the three-way select and the wire. The macros' input paths lose the
+same time, so a path into a macro has 714 - 60 - 50 - 25 = 579 ps. S2 holds the bypass select,
+the 32-bit serial compares and saturating additions and the flag values, within one cycle less
+clock-to-output, setup and uncertainty. These are plan values from the macros' typical views.
 
 Pickers
 -------
@@ -1294,7 +1310,7 @@ Cells, Vt and IR
 ----------------
 
 SLVT cells are at most 32% of the placed standard cells, fill and taps aside. Static IR drop is at
-most 2% per rail at the workload's power. Crossing paths are bounded to 0.8 ns.
+most 2% per rail at the workload's power. Crossing paths are bounded to 0.714 ns.
 
 Hierarchy
 ---------
