@@ -115,9 +115,27 @@ foreach path [find_timing_paths -path_delay max -slack_max $hold_trim_setup -gro
 }
 puts "eco: [dict size $shrunk] hold cells shrunk"
 
-# Repair only where the routed design misses, or holds less than the ECO's hold margin;
-# otherwise the database passes through.
-if {$setup_before < 0 || $hold_before < $eco_hold_margin || [dict size $resized] > 0 || [dict size $shrunk] > 0} {
+# Give a clock gate whose enable arrives late the faster threshold of the tree. The gates stand
+# high in the tree, so an enable from an input port has about 180 ps less than a register would,
+# and the regular-threshold gate asks 15 ps more setup than the low-threshold one.
+set faster_gates {}
+foreach path [find_timing_paths -path_delay max -slack_max $hold_trim_setup -group_path_count 1000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set end [get_property $path endpoint]
+    if {[get_property $end is_port]} {
+        continue
+    }
+    set gate [$block findInst [get_full_name [get_property $end instance]]]
+    if {[regexp {^(ICGx[0-9]+)_ASAP7_75t_R$} [[$gate getMaster] getName] -> size]} {
+        $gate swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+        dict set faster_gates $gate 1
+        puts [format "eco: %s to LVT, its enable at %.1f ps" [$gate getName] [get_property $path slack]]
+    }
+}
+
+# Repair only where the routed design holds less than the ECO's setup or hold margin; otherwise
+# the database passes through.
+if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || [dict size $resized] > 0 || [dict size $shrunk] > 0 || [dict size $faster_gates] > 0} {
     # Note where every cell stands, to find the nets that the repair touches.
     set before {}
     foreach inst [$block getInsts] {
@@ -129,8 +147,8 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin || [dict size $resized]
     dict for {buffer size} $resized {
         $buffer swapMaster [[ord::get_db] findMaster $size]
     }
-    if {$setup_before < 0} {
-        repair_timing -setup -setup_margin 0 -skip_last_gasp
+    if {$setup_before < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
     }
     if {$hold_before < $eco_hold_margin} {
         repair_hold $eco_hold_margin

@@ -252,9 +252,15 @@ set_io_pin_constraint -pin_names [get_ports {wreq_*}] -region [edge_span top 2 $
 set_io_pin_constraint -pin_names [get_ports {rsp_*}] -region [edge_span top $band_left [expr {$band_middle + 20}]]
 set_io_pin_constraint -pin_names [get_ports {send_cpl_*}] -region [edge_span top [expr {$band_middle + 20}] $band_right]
 set_io_pin_constraint -pin_names [get_ports {check_* verdict_*}] -region [edge_span top $buffer_left [expr {$core_width - 2}]]
-# Keep the north and south pins off the M5 rail straps, which the power grid runs to the edge.
+# Keep the north and south pins off the M5 rail straps and the straps at the row ends beside
+# macros, which the power grid runs to the edge.
+source flow/row_ends.tcl
 set strap_exclusions {}
+set strap_offsets [row_end_straps $block $rail_strap_pair]
 for {set x $rail_strap_offset} {$x < $core_width} {set x [expr {$x + $rail_strap_pitch}]} {
+    lappend strap_offsets $x
+}
+foreach x $strap_offsets {
     foreach edge {top bottom} {
         lappend strap_exclusions -exclude [edge_span $edge [expr {max(0, $x - 0.3)}] [expr {$x + 0.6}]]
     }

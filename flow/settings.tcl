@@ -47,6 +47,9 @@ set mesh_pitch 5.4
 set mesh_offset 2.7
 set rail_strap_pitch 5.4
 set rail_strap_offset 0.3
+set rail_strap_width 0.12
+set rail_strap_spacing 0.072
+set rail_strap_pair [expr {2 * $rail_strap_width + $rail_strap_spacing}]
 set macro_strap_pitch 4.0
 set macro_strap_offset 1.0
 
@@ -93,9 +96,12 @@ set macro_clock_delay 40.0
 # buffer count.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# ECO: hold slack kept on the extracted wires, for the difference to the sign-off extraction (ps)
-# Sign-off read an input port's hold up to 6.6 ps below the ECO's extraction at 714 ps, since it
-# may pick another register as the port budgets' reference.
+# ECO: setup and hold slack kept on the extracted wires, for the difference to the sign-off
+# extraction (ps)
+# Sign-off times each corner alone and takes the port budgets' reference register nearest that
+# corner's mean, where the ECO, with both corners loaded, takes one register for both. On run V
+# it read the hold of an input port 6.6 ps below the ECO.
+set eco_setup_margin 15
 set eco_hold_margin 8
 
 # ECO: setup slack below which the hold cells of a path are shrunk where hold allows (ps)
