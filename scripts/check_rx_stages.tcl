@@ -11,7 +11,7 @@ proc finish {ok figure} {
 
 # Return true for a buffer or an inverter, which pass a bit on unchanged or inverted.
 proc is_repeater {inst} {
-    regexp {^(BUF|INV|HB[0-9])} [[$inst getMaster] getName]
+    regexp {^(BUF|INV|CKINV|HB[0-9])} [[$inst getMaster] getName]
 }
 
 # Return the functional loads of a net past buffers and inverters, each as {kind object inversions}.
@@ -30,7 +30,7 @@ proc loads_of {net {inversions 0}} {
         set inst [$iterm getInst]
         set output [$inst getFirstOutput]
         if {[is_repeater $inst] && $output ne "NULL" && [$output getNet] ne "NULL"} {
-            lappend loads {*}[loads_of [$output getNet] [expr {$inversions + [string match INV* [[$inst getMaster] getName]]}]]
+            lappend loads {*}[loads_of [$output getNet] [expr {$inversions + [regexp {^(CK)?INV} [[$inst getMaster] getName]]}]]
         } else {
             lappend loads [list pin $iterm $inversions]
         }
