@@ -66,9 +66,9 @@ $(BUILD)/$(1)/$(DESIGN).def: $(BUILD)/$(1)/$(DESIGN).odb
 endef
 
 # floorplan, scan flops, power grid, placement
-$(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(BUILD)/synth/synth.v,flow/row_ends.tcl))
+$(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(BUILD)/synth/synth.v,flow/pin_placement.tcl))
 $(eval $(call layout_stage,scan_swap,$(SCAN_SWAP_TCL),$(BUILD)/floorplan/$(DESIGN).odb))
-$(eval $(call layout_stage,pdn,flow/pdn.tcl,$(BUILD)/scan_swap/$(DESIGN).odb,flow/row_ends.tcl))
+$(eval $(call layout_stage,pdn,flow/pdn.tcl,$(BUILD)/scan_swap/$(DESIGN).odb))
 $(eval $(call layout_stage,global_place,flow/place.tcl,$(BUILD)/pdn/$(DESIGN).odb))
 $(eval $(call layout_stage,spares,$(SPARES_TCL),$(BUILD)/global_place/$(DESIGN).odb,flow/scan_trace.tcl))
 $(eval $(call layout_stage,scan_stitch,$(SCAN_STITCH_TCL),$(BUILD)/spares/$(DESIGN).odb,flow/scan_trace.tcl))

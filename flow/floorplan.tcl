@@ -252,20 +252,32 @@ set_io_pin_constraint -pin_names [get_ports {wreq_*}] -region [edge_span top 2 $
 set_io_pin_constraint -pin_names [get_ports {rsp_*}] -region [edge_span top $band_left [expr {$band_middle + 20}]]
 set_io_pin_constraint -pin_names [get_ports {send_cpl_*}] -region [edge_span top [expr {$band_middle + 20}] $band_right]
 set_io_pin_constraint -pin_names [get_ports {check_* verdict_*}] -region [edge_span top $buffer_left [expr {$core_width - 2}]]
-# Keep the north and south pins off the M5 rail straps and the straps at the row ends beside
-# macros, which the power grid runs to the edge.
-source flow/row_ends.tcl
+# Keep the north and south pins off the M5 rail straps, which the power grid runs to the edge.
 set strap_exclusions {}
-set strap_offsets [row_end_straps $block $rail_strap_pair]
 for {set x $rail_strap_offset} {$x < $core_width} {set x [expr {$x + $rail_strap_pitch}]} {
-    lappend strap_offsets $x
-}
-foreach x $strap_offsets {
     foreach edge {top bottom} {
         lappend strap_exclusions -exclude [edge_span $edge [expr {max(0, $x - 0.3)}] [expr {$x + 0.6}]]
     }
 }
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} {*}$strap_exclusions
+
+# Place the north and south pins where a released layout has them, when the settings name one.
+# The pin placer orders the pins of each region by the netlist, so a new synthesis would move them.
+proc pin_at {name layer x_min y_min x_max y_max} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]]} {
+        error "floorplan: no unplaced port $name for the pin placement"
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [[$block getTech] findLayer $layer] $x_min $y_min $x_max $y_max
+    $pin setPlacementStatus PLACED
+}
+if {$pin_placement ne ""} {
+    source $pin_placement
+    puts "floorplan: north and south pins placed from $pin_placement"
+} else {
+    place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} {*}$strap_exclusions
+}
 
 # save
 report_design_area

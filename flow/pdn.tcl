@@ -13,21 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width $rail_strap_width -spacing $rail_strap_spacing -pitch $rail_strap_pitch \
-    -offset $rail_strap_offset
-
-# Strap the ends of the rows that stop at a macro. Fed from one side only, up to a strap pitch
-# from the last rail strap, those ends held the worst drop of the block: the clock buffers that
-# the tree puts there and the receive flops beside the buffer table. The floorplan keeps the pins
-# off these straps.
-source flow/row_ends.tcl
-set end_straps [row_end_straps [ord::get_db_block] $rail_strap_pair]
-foreach offset $end_straps {
-    add_pdn_stripe -grid core -layer M5 -width $rail_strap_width -spacing $rail_strap_spacing -pitch $rail_strap_pitch \
-        -offset $offset -number_of_straps 1
-}
-puts "pdn: [llength $end_straps] row ends at macros strapped"
-
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $rail_strap_pitch -offset $rail_strap_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}

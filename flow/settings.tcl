@@ -39,6 +39,10 @@ set tap_distance 25
 # floorplan: pin spacing of the receive bus on M6, in tracks
 set receive_pin_tracks 3
 
+# floorplan: the north and south pins of release 1.1, which later netlists keep, since the pin
+# placer would move them with every new synthesis (empty to let it place them)
+set pin_placement flow/pin_placement.tcl
+
 # power grid: M8 and M9 mesh, M5 straps from the rails and over the macros (um)
 # Mesh and rail straps share a 5.4 um pitch, because the drop lies in the M5 straps and their
 # stacks to M8 rather than in the mesh, and each crossing then serves a quarter of the rows.
@@ -47,9 +51,6 @@ set mesh_pitch 5.4
 set mesh_offset 2.7
 set rail_strap_pitch 5.4
 set rail_strap_offset 0.3
-set rail_strap_width 0.12
-set rail_strap_spacing 0.072
-set rail_strap_pair [expr {2 * $rail_strap_width + $rail_strap_spacing}]
 set macro_strap_pitch 4.0
 set macro_strap_offset 1.0
 
