@@ -46,3 +46,11 @@ timing-census:
 	    FLOW_SDC= CENSUS_SDC=$(FUNC_SDC) CENSUS_SPEF=$(CENSUS_SPEF) $(LAYPNR) -threads $(THREADS) -no_splash -exit \
 	    scripts/timing_census.tcl > $(CENSUS_OUT) 2>&1; status=$$?; \
 	    sed -n '/^WNS/,/^worst path/p' $(CENSUS_OUT) | grep -v '^worst path'; tail -1 $(CENSUS_OUT); exit $$status
+
+# Pin placement of a released layout for the floorplan
+PINS_DB ?= $(BUILD)/final/$(DESIGN).odb
+PINS_OUT ?= flow/pin_placement.tcl
+
+.PHONY: pin-placement
+pin-placement:
+	PINS_DB=$(PINS_DB) PINS_OUT=$(PINS_OUT) $(LAYPNR) -no_splash -exit scripts/write_pin_placement.tcl
