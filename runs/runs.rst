@@ -10,7 +10,9 @@ that involve the SRAMs rest on their typical-only views and are estimates. Overf
 a trial global route up to run G: the share of the die that asks for more than the detailed
 router fills with ease, and the peak. From run H on, the clocks are propagated through the built
 tree, overflow is that of the global route (gcell edges over the reserved capacity), and the
-figures of runs J to P are read on the extracted routes in the ECO stage.
+figures of runs J to P are read on the extracted routes in the ECO stage. From the speed grade
+on, the clock is at 714 ps, and WNS and TNS are the timing census's (functional constraints, SS
+alone, on the ECO stage's extraction), while hold is the ECO stage's own figure at FF.
 
 ==========================================  ==============  ========  =========  =========  ===========  =====  ===============================
 Run                                         Stage reached   WNS (ps)  TNS (ps)   Hold (ps)  Overflow     DRC    Area
@@ -47,6 +49,15 @@ Run                                         Stage reached   WNS (ps)  TNS (ps)  
 `Power recovery`_ R, every unit gated       final           +28.9     0.0        +5.1       55 edges     0      89.4 mW, 20,053 um² cells
 `Power recovery`_ S, packed arrays          final           +38.7     0.0        +4.5       58 edges     0      88.8 mW, 19,923 um² cells
 `Power recovery`_ T, ports and tree         final           +26.6     0.0        +5.1       71 edges     0      88.1 mW, 19,772 um² cells
+`Speed grade`_ T timed at 714 ps            final           -59.4     -14,780    +5.1       71 edges     0      19,772 um² cells
+`Speed grade`_ U, synthesized at 714 ps     final           +6.9      0.0        +5.1       41 edges     0      94.5 mW, 19,821 um² cells
+`Speed grade`_ U1, east stage by its pins   final           -9.2      -400       +5.1       51 edges     0      19,920 um² cells
+`Speed grade`_ U2, useful skew 40 ps        cts             n/a       n/a        n/a        n/a          n/a    tree identical to U's
+`Speed grade`_ U3, SLVT tree                final           -20.9     -710       -15.8      39 edges     0      19,825 um² cells
+`Speed grade`_ V, hold cells shrunk         final           +16.1     0.0        +7.9       41 edges     0      94.5 mW, 19,864 um² cells
+`Speed grade`_ W, row-end straps            final           +6.7      0.0        +7.3       43 edges     0      93.3 mW, 19,822 um² cells
+`Speed grade`_ X, late gates in LVT         final           +5.9      0.0        +7.5       43 edges     0      19,821 um² cells
+`Speed grade`_ Z, pins of release 1.1       final           +4.0      0.0        +5.8       35 edges     0      19,881 um² cells
 ==========================================  ==============  ========  =========  =========  ===========  =====  ===============================
 
 .. _First synthesis: first_synthesis.rst
@@ -57,6 +68,7 @@ Run                                         Stage reached   WNS (ps)  TNS (ps)  
 .. _Stepping B: stepping_b.rst
 .. _Power recovery: power_recovery.rst
 .. _Flow power: flow_power.rst
+.. _Speed grade: speed_grade.rst
 
 The sign-off runs on layouts J, K, L, P, S and T are recorded in `Sign-off`_, and those of stepping B in
 `Stepping B`_.
