@@ -1,24 +1,24 @@
 name,figure,value
 iser_sched,bench_check_latency_max,5
 iser_sched,bench_check_rate,1
-iser_sched,bench_cycles,11917
+iser_sched,bench_cycles,12035
 iser_sched,bench_dispatch_latency_max,6
 iser_sched,bench_dispatch_rate,0.5
 iser_sched,bench_response_rate,1
 iser_sched,bench_send_cpl_rate,1
-iser_sched,cell_area_um2,19771.7
+iser_sched,cell_area_um2,19880.8
 iser_sched,core_area_um2,63086.8
 iser_sched,die_area_um2,63086.8
 iser_sched,excepted_endpoints,704
 iser_sched,exceptions,8
-iser_sched,hold_slack_ns,0.002801
-iser_sched,max_delays_ns,0.8
-iser_sched,period_ns,0.8
-iser_sched,power_mw,88.0599
-iser_sched,setup_slack_ns,0.034332
-iser_sched,synth_cells,98367
-iser_sched,timed_endpoints,129438
-iser_sched,wire_length_um,1.12826e+06
+iser_sched,hold_slack_ns,0.004876
+iser_sched,max_delays_ns,0.714
+iser_sched,period_ns,0.714
+iser_sched,power_mw,94.13
+iser_sched,setup_slack_ns,0.022757
+iser_sched,synth_cells,98568
+iser_sched,timed_endpoints,129414
+iser_sched,wire_length_um,1.13692e+06
 iser_sched_b,bench_check_latency_max,5
 iser_sched_b,bench_check_rate,1
 iser_sched_b,bench_cycles,12017

@@ -518,3 +518,63 @@ Its figures equal those of run 8: 87.91 mW, 19,772 um² of cells, IR drop 1.31% 
 3 h 14 min of wall time (11,651 s), the base sign-off command taking 1 h 30 min and that of
 stepping B 1 h 32 min. Both revisions of release 1.1 therefore pass the release bars, with
 ``power_mw`` at most 92.0 and ``cell_area_um2`` at most 20,100. ``signoff/pending`` is empty.
+
+Run 10, release 1.2 base, whole run with the record
+---------------------------------------------------
+
+``make signoff-base THREADS=6 SIGNOFF_ARGS=--record`` in a fresh clone of commit 48e083e, with
+``build/`` linked to a new empty folder and the locked limits of release 1.2 (core clock 0.714 ns,
+``power_mw`` at most 98.4, ``cell_area_um2`` at most 21,000): synthesis, the flow to GDS, the views,
+every script of the project, then ``signoff run signoff/iser_sched.toml --record``. Layout Z came
+out identical to the one built in the work folder (same DEF checksum).
+
+The project checks passed (``check_flow`` func setup +17.0 ps and hold +5.8 ps on the ECO stage's
+extraction, ``check_targets`` 21 passed, utilization 57.6%, SLVT 6.3%, spare cells, receive stages
+704 of 704 bits, clock tree and clock gates, ``XPROP PASS: 4 of 4 runs``, the final netlist and the
+RTL against 04e48fc both ``EQUIVALENT``), but for one. The scan shift simulation stopped at
+compilation::
+
+   iser_sched.v:591796: error: no module, interface, program or primitive is named ICGx1_ASAP7_75t_L
+
+The ECO stage now gives a late-enabled clock gate the LVT twin, and the simulation had a model
+for the RVT gate alone. With ``macros/ICGx1_ASAP7_75t_L.sv`` added (commit d3eb3e9), ``make
+scan-shift`` on the same layout printed ``scan_shift: PASS, 16 chains shift 256 bits each``. The
+make target exited with status 2 after 80 minutes (4,810 s), because of this check. The sign-off
+command:
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 41 s
+   PASS  placement    4 of 4 items passed, 42 s
+   PASS  structure    7 of 7 items passed, 61 s
+   PASS  design       14 of 14 items passed, 81 s
+   PASS  grid         7 of 7 items passed, 83 s
+   PASS  bench        16 of 16 items passed, 167 s
+   PASS  equiv        6 of 6 items passed, 211 s
+   PASS  crossings    9 of 9 items passed, 214 s
+   PASS  coverage     5 of 5 items passed, 234 s
+   PASS  lvs          7 of 7 items passed, 422 s
+   PASS  rtl          6 of 6 items passed, 548 s
+   PASS  electrical   13 of 13 items passed, 554 s
+   PASS  parasitics   3 of 3 items passed, 556 s
+   PASS  corners      11 of 11 items passed, 561 s
+   PASS  slack        36 of 36 items passed, 562 s
+   PASS  macros       15 of 15 items passed, 663 s
+   PASS  gatesim      24 of 24 items passed, 739 s
+   PASS  power        4 of 4 items passed, 997 s
+   PASS  drc          3 of 3 items passed, 1033 s
+   PASS  mutants      2 of 2 items passed, 1152 s
+   PASS  ir           2 of 2 items passed, 1185 s
+   PASS  routing      6 of 6 items passed, 1202 s
+   PASS  exceptions   3 of 3 items passed, 4465 s
+   PASS  clocks       16 of 16 items passed, 4467 s
+   PASS  constrained  19 of 19 items passed, 4468 s
+   PASS  sdc          23 of 23 items passed, 4471 s
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS iser_sched: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures, written to ``runs/signoff.csv`` in place of release 1.1's base rows: 94.13 mW on the
+workload at TT and 1.4 GHz, 19,881 um² of cells, setup +22.8 ps at SS, hold +4.9 ps at FF, IR drop
+1.60% (11.17 mV), clock-pin slew 38.6 ps at TT, port registers within 25.3 ps of the mean at SS,
+98.85% of lines and 97.22% of branches, 28 of 30 and 18 of 20 mutants. The power groups were
+macros 39.37 mW, sequential 21.43, combinational 20.67, clock 12.66 and leakage 0.13 mW.
