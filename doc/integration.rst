@@ -2,16 +2,17 @@
 Integration notes
 =================
 
-``iser_sched`` is delivered as one flat hard block in ASAP7. It holds 120,486 placed standard
-cells and 28 SRAM macros in a die of 317.466 x 198.720 um, runs its core at 1.25 GHz and its
-register ring at 100 MHz, and takes one supply pair from its M9 straps. Stepping B is the same
+``iser_sched`` is delivered as one flat hard block in ASAP7. It holds 121,706 placed standard
+cells and 28 SRAM macros in a die of 317.466 x 198.720 um, runs its core at 1.4 GHz on the fast
+part of the chip and at 1.25 GHz on the slow part, with the same layout, runs its register ring
+at 100 MHz, and takes one supply pair from its M9 straps. Stepping B is the same
 layout with two metal-only changes made from spare cells. The ports, beat layouts and registers
 are specified in ``interface.rst``.
 
-The figures below are measured on run T, the base layout of release 1.1
-(``runs/power_recovery.rst``), unless a figure names another run. The base of release 1.1 passed
-its whole sign-off run (run 7 of ``runs/signoff.rst``), release 1.1 (commit fabcc7b) passed the release bars on both revisions (run 9), and
-``README.rst`` lists what is open.
+The figures below are measured on run Z, the base layout of release 1.2
+(``runs/speed_grade.rst``), at 714 ps, unless a figure names another run. ``README.rst`` gives the
+state of each release and lists what is open. Release 1.1 (commit fabcc7b, run T) passed the
+release bars on both revisions at 800 ps (run 9 of ``runs/signoff.rst``).
 
 Outline and pins
 ================
@@ -46,11 +47,18 @@ the receive bus is at y = 32.016 + 0.192 n um on both edges (three M6 tracks a b
 neighbours can reach it with straight M6 wires. The table was read from the PINS section of the
 routed DEF (``build/iser_sched/final/iser_sched.def``), with each pin taken to its nearest edge.
 
+Release 1.2 keeps every pin of release 1.1 in place: its floorplan places the north and south pins
+from ``flow/pin_placement.tcl``, written from release 1.1's layout, and its PINS section is the
+same. Release 1.1 itself had moved 1,554 of the 1,802 north and south pins against release 1.0,
+because the pin placer orders the pins of each region by the netlist. A chip wired to release
+1.0's pins must be wired again for release 1.1 or 1.2.
+
 Clocks
 ======
 
 ``clk`` and ``ring_clk`` are asynchronous. Inside the block each path between them passes a
-synchronizer or carries data held by a handshake, and is bounded to 0.8 ns. At the chip you only
+synchronizer or carries data held by a handshake, and is bounded to one ``clk`` period, 0.714 ns.
+At the chip you only
 declare the two clocks asynchronous. In the shift mode the tester drives both pins at 100 MHz
 with ``scan_en`` at 1. The block has no clock multiplexer, and the 10 ns test clock must be
 selected onto ``clk`` outside it.
@@ -62,19 +70,19 @@ when the block's registers do.
 ============  ======  ======  ========================  ========================
 Clock         Period  Corner  Mean over the flops (ps)  Port registers (ps)
 ============  ======  ======  ========================  ========================
-``clk``       0.8 ns  SS      407.8 (30,215 flops)      393.7 to 429.0 (2,851)
-``clk``       0.8 ns  FF      201.9                     193.2 to 220.4
-``ring_clk``  10 ns   SS      102.1 (331 flops)         100.7 to 104.0 (243)
-``ring_clk``  10 ns   FF      49.1                      48.2 to 50.4
+``clk``       714 ps  SS      399.7 (30,207 flops)      374.2 to 421.1 (2,849)
+``clk``       714 ps  FF      206.8                     191.6 to 219.0
+``ring_clk``  10 ns   SS      161.3 (327 flops)         159.9 to 162.5 (243)
+``ring_clk``  10 ns   FF      85.5                      84.6 to 86.5
 ============  ======  ======  ========================  ========================
 
-The figures come from ``make check-layout`` on run T (``check_clock_tree``), which extracts the
+The figures come from ``make check-layout`` on run Z (``check_clock_tree``), which extracts the
 routed wires and takes the latest rising arrival at SS and the earliest at FF. The port registers
-of ``clk`` lie -14.1 to +21.2 ps from the mean at SS and -8.6 to +18.6 ps at FF. The 44 macro
-clock pins arrive 35.9 to 55.0 ps ahead of the mean at SS by design (specification, section
-Clocking), which needs no action from you. Release 1.0 (run P) had a mean of 393.7 ps on ``clk``
-and 169.4 ps on ``ring_clk`` at SS, so a chip tree balanced for release 1.0 must be balanced
-again.
+of ``clk`` lie -25.5 to +21.4 ps from the mean at SS and -15.2 to +12.2 ps at FF. The 44 macro
+clock pins arrive 33.2 to 53.7 ps ahead of the mean at SS by design (specification, section
+Clocking), which needs no action from you. Release 1.1 (run T) had a mean of 407.8 ps on ``clk``
+and 102.1 ps on ``ring_clk`` at SS, and release 1.0 (run P) 393.7 and 169.4 ps, so a chip tree
+balanced for an earlier release must be balanced again.
 
 Resets
 ======
@@ -88,7 +96,8 @@ between the domains needs both.
 Reset           Minimum low time        What it does alone
 ==============  ======================  ==============================================================
 ``rst_n``       4 ``clk`` cycles        Clears the core state and RUN and sweeps the state words. Every
-                (3.2 ns)                core ready is low and every core valid is 0 until the sweep ends.
+                (2.86 ns, 3.2 ns on     core ready is low and every core valid is 0 until the sweep ends.
+                the 1.25 GHz part)
                                         The ring keeps forwarding and answers core accesses with an
                                         error reply. ``rx_out`` is not affected.
 ``ring_rst_n``  3 ``ring_clk`` cycles   Clears the ring node's registers and framing. ``ring_out_valid``
@@ -120,11 +129,11 @@ each net, each modelled as nine points on the M9 straps of its own net. VDD bump
 2.7 um north-east onto VSS straps. Your bumps must be at this pitch or closer, or a grid above M9
 must feed the straps as densely.
 
-The sign-off IR check on run T (run 7 of ``runs/signoff.rst``) gave a static drop of 1.31% on
-VDD (9.18 mV) and 1.34% on VSS (9.38 mV) against the limit of 2%, at the 88.1 mW of the workload
-run at TT (release 1.0: 1.21% and 1.24% at 100.8 mW). The bumps are ideal sources in this figure.
-Your drop from the package to the bumps adds to it. If the chip holds 2% per rail overall, the
-chip's own share is at most 0.69% on VDD and 0.66% on VSS.
+The sign-off IR check on run Z (run 10 of ``runs/signoff.rst``) gave a static drop of 1.60% on
+VDD (11.2 mV) and 1.58% on VSS (11.0 mV) against the limit of 2%, at the 94.1 mW of the workload
+run at TT and 1.4 GHz (release 1.1: 1.31% and 1.34% at 88.1 mW and 1.25 GHz). The bumps are ideal
+sources in this figure. Your drop from the package to the bumps adds to it. If the chip holds 2%
+per rail overall, the chip's own share is at most 0.40% on VDD and 0.42% on VSS at 1.4 GHz.
 
 Port budgets and timing views
 =============================
@@ -136,21 +145,25 @@ BUFx4_ASAP7_75t_R, and outputs into 10 fF (``constraints/ports.tcl``).
 =============================  ============  ==============  =====  =====================
 Ports                          Clock         External delay  Share  Left inside the block
 =============================  ============  ==============  =====  =====================
-south (host side)              ``clk``       320 ps          40%    455 ps
-north (network side)           ``clk``       360 ps          45%    415 ps
-``rx_in``, ``rx_out``          ``clk``       400 ps          50%    375 ps
+south (host side)              ``clk``       320 ps          45%    369 ps
+north (network side)           ``clk``       360 ps          50%    329 ps
+``rx_in``, ``rx_out``          ``clk``       400 ps          56%    289 ps
 ``ring_in_*``, ``ring_out_*``  ``ring_clk``  4 ns            40%    5.975 ns
-scan, functional mode          ``clk``       320 ps          40%    455 ps
+scan, functional mode          ``clk``       286 ps          40%    403 ps
 chain 15, functional mode      ``ring_clk``  4 ns            40%    5.975 ns
 every port, shift mode         either        4 ns            40%    5.975 ns
 =============================  ============  ==============  =====  =====================
 
-"Left inside" is the period less the external delay and 25 ps of uncertainty. Chain 15 means
-``scan_in[15]`` and ``scan_out[15]``, and the other scan ports are timed on ``clk``.
+"Left inside" is the period less the external delay and 25 ps of uncertainty, at 714 ps. The
+budgets in ps are those of release 1.1, so the share of the period that they take grew, and the
+1.25 GHz part has 86 ps more inside. Chain 15 means ``scan_in[15]`` and ``scan_out[15]``, and the
+other scan ports are timed on ``clk``.
 
 Since release 1.1 most data outputs are driven by the inverter behind their register, without a
-port buffer, and reach 110 to 195 ps of slew at SS into the 10 fF load (flow run 6 of
-``runs/flow_power.rst``). Most data inputs meet a
+port buffer. On run Z, 655 of the 1,433 data outputs are, and they reach up to 231 ps of slew at
+SS into the 10 fF load (``verdict_*``; 190.6 ps on ``task_cpl_*``, 179.7 ps on ``wreq_*``), with
+their budgets met by 64 ps or more, and the ``rx_out`` pins, 152 of them behind an inverter, by
+7.3 ps or more, read on the ECO stage's extraction at 714 ps. Most data inputs meet a
 hold delay cell as their first cell. The constraints set no slew limit on the ports, so check the
 output slew against your receivers and keep the input wires short, as the 10 fF load and the
 BUFx4 driver assume.
@@ -165,7 +178,7 @@ and any arc whose path runs through a macro is an estimate.
 Scan
 ====
 
-All 30,546 flops are scan flops in 16 chains. Chains 0 to 14 run on ``clk`` and chain 15 on
+All 30,534 flops are scan flops in 16 chains. Chains 0 to 14 run on ``clk`` and chain 15 on
 ``ring_clk``. No chain crosses a clock, and there are no lockup latches. ``scan_en`` must be held
 at 0 in functional operation. Through its own buffer tree it drives the scan multiplexers and the
 test enable of the clock gates.
@@ -173,14 +186,14 @@ test enable of the clock gates.
 =======  ============  ==============  ===================================================
 Chains   Clock         Flops           ``scan_out``
 =======  ============  ==============  ===================================================
-0 to 14  ``clk``       2,014 or 2,015  inverted on the seven 2,015-flop chains (the even
-                                       chains from 2 to 14)
-15       ``ring_clk``  329             inverted
+0 to 14  ``clk``       2,013 or 2,014  inverted on the three 2,013-flop chains (3, 7
+                                       and 11)
+15       ``ring_clk``  327             inverted
 =======  ============  ==============  ===================================================
 
 The lengths come from ``build/iser_sched/scan_stitch/chains.txt``. The scan flops have only an
 inverting output, and ``scan_out`` gives ``scan_in`` inverted on a chain of odd length, which your
-patterns must allow for. A full load takes 2,015 shift cycles (20.2 us at 100 MHz).
+patterns must allow for. A full load takes 2,014 shift cycles (20.1 us at 100 MHz).
 
 ``make scan-shift`` writes the netlist of the final database and shifts a random pattern through
 the chains in the simulator with both clocks at 10 ns (``scripts/scan_shift_tb.sv``). On runs P
@@ -200,48 +213,46 @@ and inverters around them, the first stage at x = 0.2 to 33.4 um and the second 
 Spare cells
 ===========
 
-The layout holds 286 spare groups, placed after global placement on a grid of 22 by 17 tiles with
-their gate inputs tied low (``flow/spares.tcl``). On run T they take 446.2 um\ :sup:`2`, 2.31% of
-the other cell area, and no group is more than 12.4 um from the next (``check_spares``). A group
-is named ``spare_<x>_<y>`` after its place in um and contains these RVT cells:
+The layout holds 280 spare groups, placed after global placement on a grid of tiles with their
+gate inputs tied low (``flow/spares.tcl``). On run Z they take 436.8 um\ :sup:`2`, 2.25% of the
+other cell area, and no group is more than 13.5 um from the next (``check_spares``). A group is
+named ``spare_<x>_<y>`` after its place in um and contains these RVT cells:
 
 * NAND2x1, NOR2x1, INVx1, XOR2x1, AOI22x1 and BUFx2
 * AO22x1 with its own INVx1 on the select, which stands in for a MUX2 that the kit lacks
 * two SDFHx1 scan flops on the nearest ungated clock leaf, in the chains, with D tied
 * a TIELOx1, whose net ties the gate inputs and can serve an ECO as a tie-low net
 
-On run T the three groups beside the ring registers (``spare_76_17``, ``spare_90_5`` and
-``spare_90_17``) have their flops on ``ring_clk``, since each spare flop hangs on the nearest
-ungated leaf of its clock and the 13 leaves of ``ring_clk`` stand along the south edge (x 84 to
-103 um, y 3 to 20 um, read from run T's DEF). On run P of release 1.0 the two groups
-``spare_76_99`` and ``spare_76_110`` had theirs on ``ring_clk``.
+On run Z one group beside the ring registers, ``spare_79_99``, has its flops on ``ring_clk``,
+since each spare flop hangs on the nearest ungated leaf of its clock. On run T of release 1.1
+three groups had (``spare_76_17``, ``spare_90_5`` and ``spare_90_17``), and on run P of release
+1.0 two (``spare_76_99`` and ``spare_76_110``).
 
 The ECO report of stepping B (``stepping_b.txt`` of the variant ``both``, made by
-``flow/stepping_b.tcl`` on run T in the clone of sign-off run 7) lists what each change takes.
-Slot reserve takes no spare cell. It moves the ``slots[0]`` input of the final OR in each of the
-eight ``slot_check`` copies to the tie-low net of a nearby group (``spare_134_41``,
-``spare_177_41``, ``spare_134_75``, ``spare_177_75``, ``spare_134_110``, ``spare_177_110``,
-``spare_134_134`` and ``spare_177_134``). Sticky reject takes 9 gates and one flop, 10 cells
-against the limit of 30.
+``flow/stepping_b.tcl`` on run Z) lists what each change takes. Slot reserve takes no spare cell.
+It moves the ``slots[0]`` input of the final OR in each of the eight ``slot_check`` copies to the
+tie-low net of a nearby group (``spare_132_46``, ``spare_168_31``, ``spare_132_72``,
+``spare_181_72``, ``spare_132_99``, ``spare_181_99``, ``spare_132_139`` and ``spare_181_139``).
+Sticky reject takes 9 gates and one flop, 10 cells against the limit of 30.
 
 =================  ============  ==================================================
 Group              Clock         Cells taken by sticky reject
 =================  ============  ==================================================
-``spare_90_17``    ``ring_clk``  ``flop0`` (``reject_sticky``), ``nand2``, ``nor2``,
+``spare_79_99``    ``ring_clk``  ``flop0`` (``reject_sticky``), ``nand2``, ``nor2``,
                                  ``aoi22``, ``inv``
-``spare_90_5``     ``ring_clk``  ``nand2``, ``nor2``, ``inv``
-``spare_90_29``    ``clk``       ``nand2``
-``spare_76_17``    ``ring_clk``  ``nor2``
+``spare_66_99``    ``clk``       ``nand2``, ``nor2``, ``inv``
+``spare_79_112``   ``clk``       ``inv``, ``nor2``
 =================  ============  ==================================================
 
-On run P the same cells came from ``spare_76_110``, ``spare_76_99``, ``spare_76_122`` and
-``spare_62_99``, and slot reserve's last tie from ``spare_177_146``.
+On run T the same cells came from ``spare_90_17``, ``spare_90_5``, ``spare_90_29`` and
+``spare_76_17``, and on run P from ``spare_76_110``, ``spare_76_99``, ``spare_76_122`` and
+``spare_62_99``.
 
-The other 282 groups are untouched, and so are the remaining cells of the four groups above. In
-the floorplan of ``runs/placement_1024.rst``, 27 groups stand in the attribute column (x below
-30.7 um), 119 in the dispatch column (x 30.7 to 123.1 um, the four partly used groups among
-them), 44 in the bank field, 18 in each band south and north of it, 14 in the gap column and 46
-over the buffer table (x above 222.6 um).
+The other 277 groups are untouched, and so are the remaining cells of the three groups above. On
+run Z, 33 groups stand in the attribute column (x below 30.7 um), 112 in the dispatch column
+(x 30.7 to 123.1 um, the three partly used groups among them), 43 in the bank field, 18 in the
+band south of it and 17 in the band north, 12 in the gap column and 45 over the buffer table
+(x above 222.6 um), counted by the places in their names.
 
 Hand-off views
 ==============
@@ -273,6 +284,14 @@ sign-off run (run 7 of ``runs/signoff.rst``) by ``make read-views`` and ``make r
 the LEF is 317.466 x 198.720 um with 3,212 signal pins, each Liberty view has 5,656 timing edges
 with every LEF pin found, the netlist holds 120,514 instances, no loaded driver is without
 parasitics, and ``check_view_corners`` passed on both sets. The GDS is not read back.
+
+Release 1.2's base views were written from layout Z with the SDC at 714 ps and read back by
+``make views read-views``: the LEF is 317.466 x 198.720 um with 3,212 signal pins, each Liberty
+view has 5,656 timing edges with every LEF pin found, the netlist holds 121,734 instances, no
+loaded driver is without parasitics, and ``check_view_corners`` passed on 1,302 clocked outputs
+(clock to output 660 to 918 ps at SS, 316 to 475 ps at FF). The Liberty views are timed at 714 ps,
+and the same views serve the 1.25 GHz part, whose SDC only sets the longer period. The stepping B
+set of release 1.2 is read back in its sign-off run, which is still to come (``README.rst``).
 
 The stepping B set read back the same, apart from 9 more nets and a setup slack of +350.2 ps in
 the shift mode. These slacks only show that the views time cleanly. The sign-off timing is in

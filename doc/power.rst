@@ -11,45 +11,55 @@ Power budget
 ============
 
 Power is taken at the typical corner (TT, 0.7 V, 25 C) on the routed layout, with the activity of
-the testbench's workload run (``+test=workload``) at 1.25 GHz and the extracted parasitics. The
+the testbench's workload run (``+test=workload``) at the release's clock (1.25 GHz up to release
+1.1, 1.4 GHz from release 1.2) and the extracted parasitics. The
 workload holds one response, one send completion and one buffer check per cycle and one dispatch
 every two cycles, so it is the block's busiest normal traffic.
 
 .. list-table:: Power of the workload run, routed, TT
    :header-rows: 1
-   :widths: 30 16 16 38
+   :widths: 22 14 14 14 36
 
    * - Group
      - Release 1.0 (mW)
      - Release 1.1 (mW)
+     - Release 1.2 (mW)
      - Note
    * - macros
      - 39.4
      - 39.3
+     - 39.4
      - the specification's figures, see below
    * - sequential
      - 28.9
      - 18.9
+     - 21.4
      - flops and clock gates, clock pins included
    * - combinational
      - 20.2
      - 18.3
+     - 20.7
      -
    * - clock tree
      - 12.3
      - 11.5
+     - 12.7
      - buffers and wires of both trees
    * - leakage
+     - 0.1
      - 0.1
      - 0.1
      - included in the groups above
    * - total
      - 100.8
      - 88.1
-     - at most 92.0 for release 1.1
+     - 94.1
+     - at most 92.0 for release 1.1 at 1.25 GHz, 98.4 for release 1.2 at 1.4 GHz
 
 Release 1.0 is run P, signed off in sign-off runs 4 and 5. Release 1.1 is run T
-(``runs/power_recovery.rst``), in its whole sign-off run (run 7 of ``runs/signoff.rst``).
+(``runs/power_recovery.rst``), in its whole sign-off run (run 7 of ``runs/signoff.rst``), both at
+1.25 GHz. Release 1.2 is run Z (``runs/speed_grade.rst``) at 1.4 GHz, in its whole sign-off run
+(run 10).
 
 In release 1.0 the standard cells drew 61.6 mW, and 11.0 mW of it went to 7,395 flops that were
 clocked on every cycle only to hold their value through a feedback mux. Release 1.1 puts every
@@ -73,7 +83,7 @@ Macro figures
 
 Each regfile and each 256x128 macro counts 1.5 mW and each 256x32 macro 0.8 mW, which at
 1,024 connections gives 16 x 1.5 + 8 x 1.5 + 4 x 0.8 = 39.2 mW. The kit's Liberty views give every
-macro clock pin 1.345 pJ an edge (about 3.4 mW at 1.25 GHz) and 129 uW of leakage, which would come
+macro clock pin 1.345 pJ an edge (about 3.8 mW at 1.4 GHz) and 129 uW of leakage, which would come
 on top of these figures. Power and IR analysis therefore read run-time copies of the three views
 without their power groups.
 
@@ -260,6 +270,40 @@ column reads 8.53 mV on VDD and 8.95 mV on VSS at its worst flops, against relea
 of 8.47 mV (1.21%) and 8.68 mV (1.24%). The peak rose by 0.7 mV on each rail: 0.4 to 0.5 mV of
 that is the one buffer's spot above the rest of the block, and the rest rose by 0.2 to 0.3 mV,
 for a cause that was not analysed. The tree builder places the buffer, and its place was not changed.
+
+Release 1.2 at 1.4 GHz
+======================
+
+Release 1.2 runs the layout of run Z (``runs/speed_grade.rst``) at 714 ps. Its whole sign-off
+run (run 10 of ``runs/signoff.rst``) gave 94.1 mW on the workload at TT, against the limit of
+98.4 mW, which is release 1.1's bar of 92.0 mW with its standard-cell part of 52.8 mW scaled by
+800/714 and the macros' 39.2 mW as they stand. The standard cells draw 54.9 mW, so their energy per
+cycle (54.9 mW x 0.714 ns = 39.2 pJ) is that of release 1.1 (48.9 mW x 0.8 ns = 39.1 pJ) and below
+what the bar allows (52.8 mW x 0.8 ns = 42.2 pJ). The same layout at
+800 ps draws 88.4 mW (``make power-period``, the power check alone with the period set to
+800 ps in a copy of the sources and constraints), against release 1.1's 88.1 mW.
+
+Timing repair at 714 ps swapped more cells to SLVT. By the power census of run V (a layout of the
+same flow before the pins were fixed), SLVT cells are 6.8% of the placed cells and draw 8.4 mW,
+of which 104 uW is leakage, against 25 uW for the LVT cells and 15 uW for the RVT ones. Leakage
+is 0.15% of the block's power at TT, so the threshold policy (LVT first in synthesis, SLVT where
+repair needs it, within the 32% share) costs little there.
+
+The sign-off IR check on run Z gave 1.60% (11.2 mV) on VDD and 1.58% (11.0 mV) on VSS, fed at the
+bumps of ``[power.sources]``. The drop grew with the power, from 1.31% and 1.34% on release 1.1.
+
+Release 1.1's peak at one clock BUFx12 came from the ends of the rows that stop at a macro. The
+M5 rail straps stand every 5.4 um, so the last cells of such a row are fed along their M1 and M2
+rails from one side only, up to a whole strap pitch away. The tree builder puts its large buffers
+at the centroid of their loads, which in the bank field lands on these row ends, and the east
+receive stage stands at a row end beside the buffer table by design. On run V (1.4 GHz, before
+the pins were fixed) the worst nodes were a BUFx12 of the tree at a regfile's row end (VSS
+11.59 mV) and the receive flops at the buffer table (VDD 10.07 mV). Run W added an M5 strap pair
+over every such row end, 13 in all, and the drop fell to 1.24% on VDD and 1.18% on VSS, with no
+clock buffer standing out. The straps were not kept, because 15 of the north and south pins of
+release 1.1, which release 1.2 must keep, lie under them at the die edge. A strap pair that stops
+short of the edge would need drawing outside the grid generator, which was not done, so the row
+ends stay as they were, with 0.40% of VDD's budget left.
 
 What was run
 ============

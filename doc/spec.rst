@@ -138,18 +138,21 @@ The first synthesis at 2,048 connections gave about 153,000 cells, above the 110
 cells that the sign-off command fits on one machine, so ``CONNECTIONS`` is 1,024, the bottom of
 the accepted range. The estimate of 85,000 placed instances is not a target, and the function is
 neither padded nor cut to meet it. The table gives the placed instances of run P
-(``runs/closure.rst``, release 1.0) and of run T (``runs/power_recovery.rst``, release 1.1),
-counted by ``scripts/cell_census.tcl``, taps and fill aside, beside the estimate.
+(``runs/closure.rst``, release 1.0), of run T (``runs/power_recovery.rst``, release 1.1) and of
+run Z (``runs/speed_grade.rst``, release 1.2), counted by ``scripts/cell_census.tcl``, taps and
+fill aside, beside the estimate.
 
-.. list-table:: Placed instances at 1,024 connections, release 1.0 (run P) and 1.1 (run T)
+.. list-table:: Placed instances at 1,024 connections, releases 1.0 (run P), 1.1 (run T) and 1.2 (run Z)
    :header-rows: 1
-   :widths: 30 13 13 44
+   :widths: 26 10 10 10 44
 
    * - Class
      - Run P
      - Run T
+     - Run Z
      - Against the estimate
    * - registers (scan flops)
+     - 29,974
      - 29,974
      - 29,974
      - the estimate gave 32,000 flops at 2,048. The state pipelines, lane queues and forwarding
@@ -157,45 +160,56 @@ counted by ``scripts/cell_census.tcl``, taps and fill aside, beside the estimate
    * - inverters behind the flops
      - 15,917
      - 16,401
+     - 16,329
      - the kit's scan flops have a QN output only, so a register whose true value is used gets
        an inverter. Not in the estimate.
    * - clock gates
      - 187
      - 634
+     - 634
      -
    * - logic
      - 56,837
      - 52,995
+     - 53,201
      - the estimate gave 50,000 other cells at 2,048
    * - timing repair buffers
      - 7,842
      - 7,780
+     - 8,201
      - not in the estimate
    * - port buffers
      - 2,824
      - 771
+     - 720
      - run P: one on each port but the clocks; run T: only where a port needs one. Not in the estimate
    * - clock tree buffers
      - 2,646
      - 2,490
+     - 2,936
      - including the 28 SRAM clock buffers
    * - hold buffers and delay cells
      - 5,529
      - 6,295
+     - 6,631
      - not in the estimate
    * - spare cells
      - 3,146
      - 3,146
-     - 2.27% of the cell area
+     - 3,080
+     - 2.27% of the cell area on run P, 2.25% on run Z
    * - SRAM macros
+     - 28
      - 28
      - 28
      -
    * - all placed instances
      - 124,930
      - 120,514
+     - 121,734
      - planned 85,000 at 2,048, about 57,000 at 1,024
    * - well taps (not counted above)
+     - 9,699
      - 9,699
      - 9,699
      -
@@ -235,6 +249,43 @@ typical only, so every figure that rests on them is an estimate.
 Every path between ``clk`` and ``ring_clk`` goes through a synchronizer (``sync_cell``) or carries
 data held stable by a request and acknowledge handshake. These paths are bounded to one period
 of ``clk``, 0.714 ns, with ``set_max_delay``.
+
+Speed grades
+------------
+
+One layout serves both parts, and it is signed off at the faster part's 714 ps. The slower part
+can use the same views with a period of 800 ps. Every setup check on ``clk`` then gains the 86 ps
+by which the period grows, since the port budgets are fixed in ps, every other setup path runs
+from one edge of ``clk`` to the next, and the crossings are bounded to one period. Hold and the
+SRAM clock window do not depend on the period.
+
+.. list-table:: Margins of the two parts on the layout of release 1.2 (run Z)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.4 GHz (714 ps)
+     - 1.25 GHz (800 ps)
+     - Source
+   * - setup, SS, worst path
+     - +22.8 ps
+     - about +108.8 ps
+     - sign-off, 714 ps, plus 86 ps
+   * - hold, FF, worst path
+     - +4.9 ps
+     - +4.9 ps
+     - sign-off
+   * - power, workload at TT
+     - 94.1 mW
+     - 88.4 mW
+     - sign-off power check at each period
+   * - limit on power
+     - 98.4 mW
+     - 92.0 mW
+     - locked limits of releases 1.2 and 1.1
+
+The 1.25 GHz part draws 0.3 mW more on this layout than on release 1.1's (88.1 mW), because timing
+repair at 714 ps added hold buffers and SLVT cells.
 
 Memories
 ========
@@ -971,8 +1022,8 @@ patch must apply without fuzz, so a change in the frozen sources stops the build
 Spare cells taken
 -----------------
 
-The table gives what the ECO script (``flow/stepping_b.tcl``) reports on the routed base database
-of run P, in ``build/stepping_b/VARIANT/final/stepping_b.txt``.
+The table gives what the ECO script (``flow/stepping_b.tcl``) reports on the routed base database,
+in ``build/stepping_b/VARIANT/final/stepping_b.txt``, on runs P, T and Z.
 
 .. list-table:: Spare cells taken by each change
    :header-rows: 1
@@ -989,12 +1040,13 @@ of run P, in ``build/stepping_b/VARIANT/final/stepping_b.txt``.
      - 0
      - 8 OR inputs, each tied to the nearest spare group's tie-low net
    * - sticky reject
-     - 3 NAND2, 3 NOR2, 1 AOI22, 2 INV (release 1.1, run T: groups ``spare_90_17``,
+     - 3 NAND2, 3 NOR2, 1 AOI22, 2 INV (release 1.2, run Z: groups ``spare_79_99``,
+       ``spare_66_99`` and ``spare_79_112``; release 1.1, run T: ``spare_90_17``,
        ``spare_90_5``, ``spare_90_29`` and ``spare_76_17``; release 1.0, run P:
        ``spare_76_110``, ``spare_76_122``, ``spare_76_99`` and ``spare_62_99``)
      - 9
-     - 1 (``spare_90_17_flop0`` on run T, ``spare_76_110_flop0`` on run P, each staying in
-       chain 15)
+     - 1 (``spare_79_99_flop0`` on run Z, ``spare_90_17_flop0`` on run T,
+       ``spare_76_110_flop0`` on run P, each staying in chain 15)
      - 19 spare inputs taken off their tie nets, and 3 reply-data loads moved to the new bit 5
        net
    * - both
