@@ -269,12 +269,12 @@ SRAM clock window do not depend on the period.
      - Source
    * - setup, SS, worst path
      - +22.8 ps
-     - about +108.8 ps
-     - sign-off, 714 ps, plus 86 ps
+     - +108.8 ps
+     - sign-off slack check at each period
    * - hold, FF, worst path
      - +4.9 ps
      - +4.9 ps
-     - sign-off
+     - sign-off slack check at each period
    * - power, workload at TT
      - 94.1 mW
      - 88.4 mW
@@ -284,8 +284,11 @@ SRAM clock window do not depend on the period.
      - 92.0 mW
      - locked limits of releases 1.2 and 1.1
 
-The 1.25 GHz part draws 0.3 mW more on this layout than on release 1.1's (88.1 mW), because timing
-repair at 714 ps added hold buffers and SLVT cells.
+The figures at 800 ps come from ``make power-period`` (the power check) and ``make power-period
+PERIOD_CHECKS=slack``, which run the sign-off command on layout Z in a copy of the sources and
+constraints with the period set to 800 ps. The worst setup path is the same at both periods, and
+gains exactly the 86 ps. The 1.25 GHz part draws 0.3 mW more on this layout than on release 1.1's
+(88.1 mW), because timing repair at 714 ps added hold buffers and SLVT cells.
 
 Memories
 ========

@@ -281,7 +281,9 @@ SLVT share                      2.5%            6.3%
 Placed standard cells           120,486         121,706
 ==============================  ==============  ==============
 
-The power at 800 ps is ``make power-period`` on layout Z. The power census at 714 ps is the same
+The power at 800 ps is ``make power-period`` on layout Z, and ``make power-period
+PERIOD_CHECKS=slack`` timed the same layout at 800 ps: setup +108.8 ps at SS on the same path,
+86 ps more, and hold +4.9 ps at FF. The power census at 714 ps is the same
 as run V's within 0.4 mW (standard cells 54.9 against 55.3 mW), the clock tree 12.7 mW against
 release 1.1's 11.5 at 800 ps, which is about 2% less energy a cycle (9.0 against 9.2 pJ). Stepping B on layout Z takes 0 and
 9 spare gates and one spare flop (``spare_79_99_flop0``, on ``ring_clk``), its three variants are

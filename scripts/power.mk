@@ -12,9 +12,10 @@ $(MACRO_LIBS) &: $(MACRO_LIB_SOURCES) scripts/strip_power_groups.py
 	python3 scripts/strip_power_groups.py --out $(MACRO_LIB_DIR) $(MACRO_LIB_SOURCES)
 
 # Power of the final layout with the core clock at another period, for the slower part: the
-# power check alone, run in a copy of the sources, constraints and configuration whose period
-# is changed. The copy reads this project's build folder.
+# power check (or the checks that PERIOD_CHECKS names), run in a copy of the sources, constraints
+# and configuration whose period is changed. The copy reads this project's build folder.
 POWER_PERIOD_PS ?= 800
+PERIOD_CHECKS ?= power
 POWER_COPY := build/power_$(POWER_PERIOD_PS)
 
 .PHONY: power-period
@@ -23,4 +24,4 @@ power-period: macro-libs
 	cp -r design.json constraints signoff rtl tb macros $(POWER_COPY)/
 	ln -s $(abspath build) $(POWER_COPY)/build
 	python3 scripts/set_period.py --root $(POWER_COPY) --period-ps $(POWER_PERIOD_PS)
-	cd $(POWER_COPY) && signoff run signoff/$(DESIGN).toml --only power --out $(abspath $(POWER_COPY))/report
+	cd $(POWER_COPY) && signoff run signoff/$(DESIGN).toml --only $(PERIOD_CHECKS) --out $(abspath $(POWER_COPY))/report
