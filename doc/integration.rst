@@ -300,6 +300,9 @@ the shift mode. These slacks only show that the views time cleanly. The sign-off
 What was not checked
 ====================
 
+* The 1.25 GHz part was checked on the same layout for setup, hold and power alone, with the
+  period set to 800 ps in a copy of the constraints (``make power-period``). The views are
+  written at 714 ps, and the other sign-off checks ran at 714 ps only.
 * No timing was run at a chip top. The block was timed alone against its port budgets, which
   hold only if your side keeps to its share.
 * The SPEF holds coupling capacitance, but no crosstalk delay or noise analysis was run.
