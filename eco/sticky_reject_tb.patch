@@ -40,7 +40,7 @@
          rejects_seen = value;
          model.rejects = int'(value);
          issued = 0;
-@@ -2234,6 +2235,320 @@
+@@ -2234,6 +2235,331 @@
      expect_error_status("after the checks");
    endtask
  
@@ -79,20 +79,24 @@
 +    model.rejects = count;
 +  endtask
 +
-+  // One reject offered offset clk cycles after a reference ring edge. The reference always has the
-+  // same clk phase, because 2 ring cycles take exactly 25 clk cycles.
-+  task automatic swept_reject(int offset, bit write, output bit seen, output bit late);
++  // One reject offered offset clk cycles after a reference ring edge. The clk phase at the
++  // reference edge differs from step to step unless the clk period divides 2 ring cycles, so the
++  // time of the offer after the reference edge is returned beside the outcome.
++  task automatic swept_reject(int offset, bit write, output bit seen, output bit late, output real offered_ns);
 +    logic [31:0] data;
 +    logic [15:0] verdict;
 +    bit          error;
 +    bit          replied;
 +    longint      verdict_edge;
 +    longint      reply_edge;
++    realtime     reference;
 +    @(negedge ring_clk);
 +    if (ring_cycle % 2 != 0) @(negedge ring_clk);
++    reference = $realtime;
 +    fork
 +      begin
 +        wait_edges(offset);
++        offered_ns = $realtime - reference;
 +        check_and_wait(free_check(random.below(TASKS)), verdict);
 +        verdict_edge = cycle;
 +        if (verdict[0] !== 1'b0) fail($sformatf("swept check accepted (verdict %h)", verdict));
@@ -116,10 +120,11 @@
 +
 +  // The outcome of a step is bit 5 as read, or as left after the clearing write. It must change
 +  // once over the sweep, and a reject whose verdict leaves after the reply must give the late
-+  // outcome. Returns the first offset with the late outcome.
-+  task automatic sweep_reject(bit write, output int first_late);
++  // outcome. Returns the first offset with the late outcome and the time of its offer.
++  task automatic sweep_reject(bit write, output int first_late, output real first_late_ns);
 +    bit    outcome [int];
 +    bit    late [int];
++    real   offered [int];
 +    bit    early_value;
 +    bit    previous;
 +    int    hit;
@@ -130,11 +135,11 @@
 +    early_value = !write;
 +    hit = -1;
 +    for (int offset = 0; offset <= SWEEP_SPAN; offset += SWEEP_COARSE) begin
-+      swept_reject(offset, write, outcome[offset], late[offset]);
++      swept_reject(offset, write, outcome[offset], late[offset], offered[offset]);
 +      if (hit < 0 && outcome[offset] != early_value) hit = offset;
 +    end
 +    if (hit > 0) begin
-+      for (int offset = hit - SWEEP_COARSE + 1; offset < hit; offset++) swept_reject(offset, write, outcome[offset], late[offset]);
++      for (int offset = hit - SWEEP_COARSE + 1; offset < hit; offset++) swept_reject(offset, write, outcome[offset], late[offset], offered[offset]);
 +    end
 +
 +    // judge the steps in offset order
@@ -146,7 +151,10 @@
 +    foreach (outcome[offset]) begin
 +      if (outcome[offset] != previous) begin
 +        changes++;
-+        if (first_late < 0) first_late = offset;
++        if (first_late < 0) begin
++          first_late = offset;
++          first_late_ns = offered[offset];
++        end
 +      end
 +      previous = outcome[offset];
 +      if (late[offset] && first_after_reply < 0) first_after_reply = offset;
@@ -169,7 +177,9 @@
 +    logic [31:0] first_frame;
 +    int          first_unseen;
 +    int          first_kept;
-+    int          ring_step;
++    real         first_unseen_ns;
++    real         first_kept_ns;
++    real         ring_step_ns;
 +    int          kept;
 +    longint      fall_edge;
 +    longint      verdict_edge;
@@ -223,20 +233,21 @@
 +    ring_write(ADDRESS_ERROR, 32'h0000_0024);
 +
 +    $display("sticky_reject: one reject swept over a read and over a clearing write");
-+    sweep_reject(1'b0, first_unseen);
-+    sweep_reject(1'b1, first_kept);
++    sweep_reject(1'b0, first_unseen, first_unseen_ns);
++    sweep_reject(1'b1, first_kept, first_kept_ns);
 +    expect_reject_registers("after the sweeps");
 +
 +    // The read returns bit 5 as held at the edge that takes the header, and the write clears it at
 +    // the next edge, which takes the data word. A reject that reaches the counter at that edge
-+    // must be kept, so the first kept offset lies one ring cycle after the first unseen one.
-+    ring_step = first_kept - first_unseen;
-+    $display("sticky_reject: first kept offset %0d clk cycles after the first unseen one", ring_step);
-+    if (20.0 / period_ns != real'(int'(20.0 / period_ns))) begin
-+      fail("clk period does not divide 2 ring cycles, so the sweep offsets cannot be compared");
-+    end else if (ring_step < int'($floor(10.0 / period_ns)) || ring_step > int'($ceil(10.0 / period_ns))) begin
-+      fail($sformatf("reject at the clearing write's data word edge: first kept offset %0d clk cycles after the first unseen one, expected one ring cycle",
-+                     ring_step));
++    // must be kept, so the first kept offer comes one ring cycle after the first unseen one. The
++    // offers are compared in time, since each one's clk phase may differ, and each is known to
++    // within one clk period.
++    ring_step_ns = first_kept_ns - first_unseen_ns;
++    $display("sticky_reject: first kept offer %0.3f ns after the first unseen one (offsets %0d and %0d)",
++             ring_step_ns, first_unseen, first_kept);
++    if (ring_step_ns <= 10.0 - period_ns || ring_step_ns >= 10.0 + period_ns) begin
++      fail($sformatf("reject at the clearing write's data word edge: first kept offer %0.3f ns after the first unseen one, expected one ring cycle (10 ns)",
++                     ring_step_ns));
 +    end
 +
 +    $display("sticky_reject: core reset alone keeps bit 5");
@@ -361,7 +372,7 @@
    // random traffic with collisions, back-pressure, wrap and errors
    task automatic test_random();
      int          c;
-@@ -2940,7 +3255,10 @@
+@@ -2940,7 +3266,10 @@
        "ring": test_ring();
        "random": test_random();
        "errors": test_errors();
