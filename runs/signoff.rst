@@ -578,3 +578,31 @@ workload at TT and 1.4 GHz, 19,881 um² of cells, setup +22.8 ps at SS, hold +4.
 1.60% (11.17 mV), clock-pin slew 38.6 ps at TT, port registers within 25.3 ps of the mean at SS,
 98.85% of lines and 97.22% of branches, 28 of 30 and 18 of 20 mutants. The power groups were
 macros 39.37 mW, sequential 21.43, combinational 20.67, clock 12.66 and leakage 0.13 mW.
+
+Run 11, release 1.2 stepping B, whole run with the record (not completed)
+-------------------------------------------------------------------------
+
+``make signoff-b THREADS=6 SIGNOFF_ARGS=--record`` in the clone of run 10, brought to commit
+d3eb3e9 (the LVT clock gate's model), on the base layout of run 10. The stepping B variants took
+0 and 9 spare gates and one spare flop (``spare_79_99_flop0``), and every project check passed:
+the three variants ``EQUIVALENT`` to their patched RTL, ``scan_shift: PASS`` on the ``both``
+netlist, ``XPROP PASS: 4 of 4 runs``, ``compare_gds_layers: PASS  48 layers compared, none below M1
+differs``, and both view sets read back with ``check_view_corners: PASS``. The sign-off command
+was then killed by the kernel for want of memory 615 s in (``Out of memory: Killed process``),
+when a partial sign-off run of the base (the slack check at 800 ps) had been started beside it.
+
+``signoff run signoff/iser_sched_b.toml --record`` was started again alone. Its window run failed,
+in the bench and in the gate-level simulations of both netlists::
+
+   FAIL  bench        15 of 16 items passed, 351 s
+           fail run/test=window: BENCH FAIL: 1 errors, first: clk period does not divide 2 ring cycles, so the sweep offsets cannot be compared
+   FAIL  gatesim      22 of 24 items passed, 1078 s
+
+The sticky reject sweep of the stepping B bench patch compared its offsets in ``clk`` cycles and
+refused any period that does not divide two ring cycles, which 714 ps does not. The patch now
+compares the offers in time (commit a3c7926, ``tb/README.rst``), and with it the stepping B bench
+passed 16 of 16 runs at 714 ps (``--only bench``, out folder of its own). The other checks of this
+run that had finished when this was written passed: lock, size, structure, placement, grid,
+crossings, design, equiv, frozen, parasitics, electrical, slack, corners, lvs, macros, rtl, drc,
+power, routing and ir. The stepping B record and the release run are still to be made with the
+corrected patch.

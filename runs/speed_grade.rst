@@ -292,10 +292,14 @@ proved equal to their patched RTL, and no layer below M1 differs from the base's
 What was not done
 -----------------
 
-* Stepping B's whole sign-off run with ``--record`` and the release run of both revisions were
-  not made at the time of this record.
+* Stepping B's whole sign-off run (run 11 of ``runs/signoff.rst``) failed in the window run of
+  its bench, whose sticky reject sweep assumed a ``clk`` period that divides two ring cycles. The
+  bench patch was corrected and passes, but stepping B's record and the release run of both
+  revisions were not made.
 * The east receive stage stays 97 um from its pins, and ``rx_out`` is the class closest to
   failing in the census (+4.0 ps). Sign-off read it with more margin.
 * The row-end straps that removed the IR peak were not kept, since they need a strap pair that
   stops short of the die edge.
 * The new survivor of mutant draw 1 at 714 ps was not analysed (``tb/README.rst``).
+* No layer assignment was made for long nets. Upsizing was left to timing repair, and the census
+  showed no failing class that needed more.
