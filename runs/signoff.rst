@@ -602,7 +602,8 @@ The sticky reject sweep of the stepping B bench patch compared its offsets in ``
 refused any period that does not divide two ring cycles, which 714 ps does not. The patch now
 compares the offers in time (commit a3c7926, ``tb/README.rst``), and with it the stepping B bench
 passed 16 of 16 runs at 714 ps (``--only bench``, out folder of its own). The other checks of this
-run that had finished when this was written passed: lock, size, structure, placement, grid,
+run that had finished after 80 minutes passed: lock, size, structure, placement, grid,
 crossings, design, equiv, frozen, parasitics, electrical, slack, corners, lvs, macros, rtl, drc,
-power, routing and ir. The stepping B record and the release run are still to be made with the
-corrected patch.
+power, routing and ir. Coverage, mutants and the timing audit (sdc, exceptions, constrained,
+clocks) had not reported when the session had to land, and the run wrote no verdict or record.
+The stepping B record and the release run are still to be made with the corrected patch.
