@@ -160,13 +160,13 @@ working checkout (same DEF checksum). ``runs/signoff.csv`` is the file that this
    PASS  clocks       16 of 16 items passed, 5728 s
    PASS  sdc          23 of 23 items passed, 5732 s
    PASS  goals        7 of 7 items passed, 0 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    N/A   antenna      the kit has no antenna rules
    SIGNOFF PASS iser_sched: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
    faults, record
 
-Items from ``report.json``:
+The lock check was not applicable in that clone, which had no locked folder beside it to compare
+with. Items from ``report.json``:
 
 .. code-block:: text
 

@@ -73,7 +73,6 @@ record (04:08, 80 minutes in) the first part had given:
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   antenna      the kit has no antenna rules
    PASS  size         2 of 2 items passed, 50 s
    PASS  structure    7 of 7 items passed, 88 s
@@ -96,6 +95,7 @@ record (04:08, 80 minutes in) the first part had given:
    PASS  bench        16 of 16 items passed, 4298 s
    PASS  routing      6 of 6 items passed, 4843 s
 
+The lock check was not applicable there, since the clone had no locked folder beside it.
 ``gatesim``, ``mutants``, ``drc`` and the goals had not reported, and the timing audit had traced
 736 of 2,825 port groups of its second pass. Neither part had ended, so stepping B has no verdict
 of the sign-off command. The frozen check confirms on the layout what the ECO stage printed: no
