@@ -151,8 +151,9 @@ signoff-base: gds views macro-libs
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
-# Stepping B: the ECO on the base database, its checks, then the sign-off command.
-signoff-b: stepping-b stepping-b-gds stepping-b-reference views-b macro-libs
+# Stepping B: the ECO on the base database, its checks, then the sign-off command. Its checks
+# read the base views back too, so they are built here as well.
+signoff-b: stepping-b stepping-b-gds stepping-b-reference views views-b macro-libs
 	@status=0; \
 	for check in $(STEPPING_B_CHECKS); do \
 	    $(MAKE) -o $(BUILD)/final/$(DESIGN).odb $$check || status=1; \
