@@ -292,7 +292,9 @@ loaded driver is without parasitics, and ``check_view_corners`` passed on 1,302 
 (clock to output 660 to 918 ps at SS, 316 to 475 ps at FF). The Liberty views are timed at 714 ps,
 and the same views serve the 1.25 GHz part, whose SDC only sets the longer period. The stepping B
 set of release 1.2 read back the same in the fresh clone of sign-off run 11, with 9 more nets
-(121,734 instances, 123,984 nets), and ``check_view_corners`` passed on it too.
+(121,734 instances, 123,984 nets), and ``check_view_corners`` passed on it too. Both sets read back
+again in the fresh clone of stepping B's whole run with the record (run 12): the base set by
+``make views read-views`` after the run, and the stepping B set within it.
 
 The stepping B set read back the same, apart from 9 more nets and a setup slack of +350.2 ps in
 the shift mode. These slacks only show that the views time cleanly. The sign-off timing is in

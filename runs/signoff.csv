@@ -21,21 +21,21 @@ iser_sched,timed_endpoints,129414
 iser_sched,wire_length_um,1.13692e+06
 iser_sched_b,bench_check_latency_max,5
 iser_sched_b,bench_check_rate,1
-iser_sched_b,bench_cycles,12017
+iser_sched_b,bench_cycles,12147
 iser_sched_b,bench_dispatch_latency_max,6
 iser_sched_b,bench_dispatch_rate,0.5
 iser_sched_b,bench_response_rate,1
 iser_sched_b,bench_send_cpl_rate,1
-iser_sched_b,cell_area_um2,19771.7
+iser_sched_b,cell_area_um2,19880.8
 iser_sched_b,core_area_um2,63086.8
 iser_sched_b,die_area_um2,63086.8
 iser_sched_b,excepted_endpoints,704
 iser_sched_b,exceptions,8
-iser_sched_b,hold_slack_ns,0.002801
-iser_sched_b,max_delays_ns,0.8
-iser_sched_b,period_ns,0.8
-iser_sched_b,power_mw,87.9134
-iser_sched_b,setup_slack_ns,0.034324
-iser_sched_b,synth_cells,98537
-iser_sched_b,timed_endpoints,129440
-iser_sched_b,wire_length_um,1.1285e+06
+iser_sched_b,hold_slack_ns,0.004876
+iser_sched_b,max_delays_ns,0.714
+iser_sched_b,period_ns,0.714
+iser_sched_b,power_mw,93.9497
+iser_sched_b,setup_slack_ns,0.022771
+iser_sched_b,synth_cells,98675
+iser_sched_b,timed_endpoints,129416
+iser_sched_b,wire_length_um,1.13722e+06

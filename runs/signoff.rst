@@ -606,4 +606,71 @@ run that had finished after 80 minutes passed: lock, size, structure, placement,
 crossings, design, equiv, frozen, parasitics, electrical, slack, corners, lvs, macros, rtl, drc,
 power, routing and ir. Coverage, mutants and the timing audit (sdc, exceptions, constrained,
 clocks) had not reported when the session had to land, and the run wrote no verdict or record.
-The stepping B record and the release run are still to be made with the corrected patch.
+The stepping B record and the release run were made with the corrected patch in run 12.
+
+Run 12, release 1.2 stepping B, whole run with the record
+---------------------------------------------------------
+
+``make signoff-b THREADS=6 SIGNOFF_ARGS=--record`` in a fresh clone of commit e7c65b7, with
+``build/`` linked to a new empty folder and the locked limits of release 1.2: synthesis, the flow
+to GDS for the base, the stepping B variants, their views, the project's stepping B checks, then
+``signoff run signoff/iser_sched_b.toml --record``. Layout Z came out identical to run 10's (same
+DEF checksum). The clone stood where no locked folder lay beside it, so the lock check was not
+applicable; the release run compares the lock.
+
+The stepping B variants took 0 and 9 spare gates and one spare flop (``spare_79_99_flop0``), the
+three variants were ``EQUIVALENT`` to their patched RTL, ``scan_shift: PASS``, ``XPROP PASS: 4 of
+4 runs``, ``compare_gds_layers: PASS  48 layers compared, none below M1 differs``, and the
+stepping B views read back with ``check_view_corners: PASS``. One project check failed:
+``make read-views``, which reads the base views back, found no base views
+(``check_view_corners: FAIL build/iser_sched/views/iser_sched_ss.lib is missing``), because the
+``signoff-b`` target did not build them, and a fresh clone had none. In runs 8 and 11 the base
+had been built before in the same clone. The target now builds the base views too (the
+``Makefile``), and ``make views`` then ``make read-views`` in the same clone passed every read-back
+and ``check_view_corners`` (61 s). For this reason alone the make target exited with status 2
+after 107 minutes (6,398 s). The sign-off command:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 82 s
+   PASS  placement    4 of 4 items passed, 94 s
+   PASS  structure    7 of 7 items passed, 102 s
+   PASS  grid         7 of 7 items passed, 151 s
+   PASS  crossings    9 of 9 items passed, 294 s
+   PASS  design       14 of 14 items passed, 331 s
+   PASS  bench        16 of 16 items passed, 421 s
+   PASS  frozen       10 of 10 items passed, 500 s
+   PASS  coverage     5 of 5 items passed, 525 s
+   PASS  parasitics   3 of 3 items passed, 803 s
+   PASS  electrical   13 of 13 items passed, 804 s
+   PASS  lvs          7 of 7 items passed, 810 s
+   PASS  slack        36 of 36 items passed, 816 s
+   PASS  corners      11 of 11 items passed, 816 s
+   PASS  equiv        6 of 6 items passed, 961 s
+   PASS  rtl          6 of 6 items passed, 1241 s
+   PASS  macros       15 of 15 items passed, 1290 s
+   PASS  gatesim      24 of 24 items passed, 1390 s
+   PASS  drc          3 of 3 items passed, 1630 s
+   PASS  power        4 of 4 items passed, 1714 s
+   PASS  routing      6 of 6 items passed, 1719 s
+   PASS  mutants      2 of 2 items passed, 1816 s
+   PASS  ir           2 of 2 items passed, 1964 s
+   PASS  exceptions   3 of 3 items passed, 5673 s
+   PASS  clocks       16 of 16 items passed, 5675 s
+   PASS  constrained  19 of 19 items passed, 5675 s
+   PASS  sdc          23 of 23 items passed, 5686 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        13 of 13 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS iser_sched_b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Its figures, written to ``runs/signoff.csv`` in place of release 1.1's stepping B rows: 93.95 mW on
+the workload at TT and 1.4 GHz (macros 39.36, sequential 21.36, combinational 20.58, clock 12.65,
+leakage 0.13 mW), 19,881 um² of cells, setup +22.8 ps at SS, hold +4.9 ps at FF, IR drop 1.60%
+(11.17 mV) and 1.58%, clock-pin slew 38.6 ps at TT, port registers within 25.3 ps of the mean at
+SS, 98.86% of lines and 97.23% of branches, 29 of 30 and 18 of 20 mutants. The window run of the
+bench passed with the corrected patch. The draw is the base's: the buffer bank mutant that survived
+the base's draw 1 (number 1, ``rtl/buffer_bank.sv`` line 331) was caught here by the window run
+of the stepping B bench, whose patched sweep the base bench does not have, and the three
+survivors are the other three of the base's draw.

@@ -292,10 +292,10 @@ proved equal to their patched RTL, and no layer below M1 differs from the base's
 What was not done
 -----------------
 
-* Stepping B's whole sign-off run (run 11 of ``runs/signoff.rst``) failed in the window run of
-  its bench, whose sticky reject sweep assumed a ``clk`` period that divides two ring cycles. The
-  bench patch was corrected and passes, but stepping B's record and the release run of both
-  revisions were not made.
+* Stepping B's first whole sign-off run (run 11 of ``runs/signoff.rst``) failed in the window run
+  of its bench, whose sticky reject sweep assumed a ``clk`` period that divides two ring cycles.
+  With the corrected bench patch, stepping B's whole run with the record (run 12) gave SIGNOFF
+  PASS. The release run of both revisions had not been made when this was written.
 * The east receive stage stays 97 um from its pins, and ``rx_out`` is the class closest to
   failing in the census (+4.0 ps). Sign-off read it with more margin.
 * The row-end straps that removed the IR peak were not kept, since they need a strap pair that
