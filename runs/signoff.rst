@@ -674,3 +674,102 @@ bench passed with the corrected patch. The draw is the base's: the buffer bank m
 the base's draw 1 (number 1, ``rtl/buffer_bank.sv`` line 331) was caught here by the window run
 of the stepping B bench, whose patched sweep the base bench does not have, and the three
 survivors are the other three of the base's draw.
+
+Run 13, release 1.2, both revisions, from a fresh clone
+-------------------------------------------------------
+
+``make signoff THREADS=6 SIGNOFF_ARGS=--release`` in a fresh clone of commit 1f0fcb7, beside the
+locked limits of release 1.2 and with ``build/`` linked to a new empty folder: synthesis, the flow
+to GDS, the views and every script of the project for the base, then ``signoff run
+signoff/iser_sched.toml --release``, then the stepping B variants, their scripts and ``signoff run
+signoff/iser_sched_b.toml --release``. The release bars compare the figures with
+``runs/signoff.csv``, which holds run 10's base figures and run 12's stepping B figures, and allow
+no open item. Layout Z came out identical to runs 10 and 12 (same DEF checksum).
+
+Every project check of the base passed (``check_flow`` 7 and 3 passed, ``check_targets`` 21
+passed, receive stages 704 of 704 bits, ``scan_shift: PASS, 16 chains shift 256 bits each``,
+``XPROP PASS: 4 of 4 runs``, the final netlist and the RTL against 04e48fc both ``EQUIVALENT``,
+every view read back and ``check_view_corners: PASS``). The base:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 54 s
+   PASS  size         2 of 2 items passed, 55 s
+   PASS  structure    7 of 7 items passed, 87 s
+   PASS  design       14 of 14 items passed, 92 s
+   PASS  grid         7 of 7 items passed, 107 s
+   PASS  bench        16 of 16 items passed, 212 s
+   PASS  equiv        6 of 6 items passed, 235 s
+   PASS  coverage     5 of 5 items passed, 293 s
+   PASS  lvs          7 of 7 items passed, 588 s
+   PASS  parasitics   3 of 3 items passed, 661 s
+   PASS  electrical   13 of 13 items passed, 661 s
+   PASS  slack        36 of 36 items passed, 671 s
+   PASS  corners      11 of 11 items passed, 671 s
+   PASS  rtl          6 of 6 items passed, 673 s
+   PASS  crossings    9 of 9 items passed, 680 s
+   PASS  macros       15 of 15 items passed, 792 s
+   PASS  gatesim      24 of 24 items passed, 854 s
+   PASS  power        4 of 4 items passed, 1116 s
+   PASS  drc          3 of 3 items passed, 1231 s
+   PASS  ir           2 of 2 items passed, 1336 s
+   PASS  mutants      2 of 2 items passed, 1349 s
+   PASS  routing      6 of 6 items passed, 1448 s
+   PASS  exceptions   3 of 3 items passed, 4792 s
+   PASS  constrained  19 of 19 items passed, 4794 s
+   PASS  clocks       16 of 16 items passed, 4794 s
+   PASS  sdc          23 of 23 items passed, 4796 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS iser_sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS iser_sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures: 94.13 mW on the workload at TT, 19,881 um² of cells, setup +22.8 ps at SS, hold
++4.9 ps at FF, IR drop 1.60% and 1.58%, clock-pin slew 38.6 ps at TT, port registers within
+25.3 ps of the mean at SS, 98.85% of lines and 97.22% of branches, 28 of 30 and 18 of 20 mutants.
+
+Stepping B, in the same run, after its project checks (``equivalence: PASS`` for the three
+variants, ``scan_shift: PASS, 16 chains shift 256 bits each``, ``XPROP PASS: 4 of 4 runs``,
+``compare_gds_layers: PASS  48 layers compared, none below M1 differs``, ``read_views: PASS`` for
+every view and ``check_view_corners: PASS`` on both view sets):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 64 s
+   PASS  placement    4 of 4 items passed, 77 s
+   PASS  structure    7 of 7 items passed, 82 s
+   PASS  grid         7 of 7 items passed, 119 s
+   PASS  design       14 of 14 items passed, 298 s
+   PASS  bench        16 of 16 items passed, 332 s
+   PASS  frozen       10 of 10 items passed, 416 s
+   PASS  coverage     5 of 5 items passed, 416 s
+   PASS  equiv        6 of 6 items passed, 474 s
+   PASS  parasitics   3 of 3 items passed, 606 s
+   PASS  electrical   13 of 13 items passed, 607 s
+   PASS  slack        36 of 36 items passed, 625 s
+   PASS  lvs          7 of 7 items passed, 630 s
+   PASS  corners      11 of 11 items passed, 630 s
+   PASS  crossings    9 of 9 items passed, 875 s
+   PASS  rtl          6 of 6 items passed, 1031 s
+   PASS  macros       15 of 15 items passed, 1047 s
+   PASS  gatesim      24 of 24 items passed, 1212 s
+   PASS  drc          3 of 3 items passed, 1394 s
+   PASS  power        4 of 4 items passed, 1478 s
+   PASS  routing      6 of 6 items passed, 1554 s
+   PASS  mutants      2 of 2 items passed, 1574 s
+   PASS  ir           2 of 2 items passed, 1668 s
+   PASS  exceptions   3 of 3 items passed, 5012 s
+   PASS  constrained  19 of 19 items passed, 5014 s
+   PASS  clocks       16 of 16 items passed, 5014 s
+   PASS  sdc          23 of 23 items passed, 5016 s
+   PASS  goals        13 of 13 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS iser_sched_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal those of run 12: 93.95 mW, 19,881 um² of cells, setup +22.8 ps, hold +4.9 ps,
+IR drop 1.60% and 1.58%, 29 of 30 and 18 of 20 mutants. The make target exited 0 after 2 h 54 min of
+wall time (10,483 s), the base sign-off command taking 1 h 20 min (4,796 s) and that of stepping B 1 h 24 min (5,016 s).
+Both revisions of release 1.2 therefore pass the release bars at 714 ps, with ``power_mw`` at most
+98.4 and ``cell_area_um2`` at most 21,000. ``signoff/pending`` is empty.

@@ -289,13 +289,14 @@ release 1.1's 11.5 at 800 ps, which is about 2% less energy a cycle (9.0 against
 9 spare gates and one spare flop (``spare_79_99_flop0``, on ``ring_clk``), its three variants are
 proved equal to their patched RTL, and no layer below M1 differs from the base's GDS.
 
+Sign-off of layout Z: the base's whole run with the record (run 10 of ``runs/signoff.rst``) and
+stepping B's (run 12, after its first run 11 had failed in the bench's sticky reject sweep, whose
+patch was corrected) gave SIGNOFF PASS, and the release run of both revisions from a fresh clone
+of 1f0fcb7 (run 13) gave SIGNOFF PASS on both under the release bars.
+
 What was not done
 -----------------
 
-* Stepping B's first whole sign-off run (run 11 of ``runs/signoff.rst``) failed in the window run
-  of its bench, whose sticky reject sweep assumed a ``clk`` period that divides two ring cycles.
-  With the corrected bench patch, stepping B's whole run with the record (run 12) gave SIGNOFF
-  PASS. The release run of both revisions had not been made when this was written.
 * The east receive stage stays 97 um from its pins, and ``rx_out`` is the class closest to
   failing in the census (+4.0 ps). Sign-off read it with more margin.
 * The row-end straps that removed the IR peak were not kept, since they need a strap pair that
