@@ -33,14 +33,15 @@ module attr_table
   );
 
   // hold one ring access until a cycle without a dispatch read
-  logic                 ring_busy;
-  logic                 ring_waiting;
-  logic                 ring_write;
-  logic [CONN_BITS-1:0] ring_conn;
-  logic [31:0]          ring_wdata;
-  logic                 ring_accept;
-  logic                 ring_issue;
-  logic                 access_clk;
+  logic                   ring_busy;
+  logic                   ring_waiting;
+  logic                   ring_write;
+  logic [SELECT_BITS-1:0] ring_select;
+  logic [7:0]             ring_word;
+  logic [31:0]            ring_wdata;
+  logic                   ring_accept;
+  logic                   ring_issue;
+  logic                   access_clk;
 
   assign a_access_ready = !ring_busy && !rst_local;
   assign ring_accept = a_access_valid && a_access_ready;
@@ -72,19 +73,23 @@ module attr_table
     end
   end
 
+  // A number at or above CONNECTIONS needs no reduction before it is placed. The macros hold
+  // exactly CONNECTIONS words, 256 in each, so the remainder names the macro of the reduced number
+  // and the word wraps in its 8 bits.
   always_ff @(posedge access_clk) begin
     if (ring_accept) begin
       ring_write <= a_access_write;
-      ring_conn <= a_access_conn;
+      ring_select <= SELECT_BITS'(a_access_conn % ATTR_MACROS);
+      ring_word <= 8'(a_access_conn / ATTR_MACROS);
       ring_wdata <= a_access_wdata;
     end
   end
 
   // macro inputs, dispatch first
-  // the top connection bit is unused below 2,048 connections
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [CONN_BITS-1:0]   access_conn;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [SELECT_BITS-1:0] dispatch_select;
+  logic [7:0]             dispatch_word;
+  logic [SELECT_BITS-1:0] access_select;
+  logic [7:0]             access_word;
   logic [ATTR_MACROS-1:0] macro_enable;
   logic                   macro_write;
   logic [7:0]             macro_address;
@@ -92,7 +97,11 @@ module attr_table
   logic                   slot_dispatch;
   logic                   slot_ring;
 
-  assign access_conn = read_valid ? read_conn : ring_conn;
+  // place the dispatch connection ahead of the select
+  assign dispatch_select = SELECT_BITS'(read_conn % ATTR_MACROS);
+  assign dispatch_word = 8'(read_conn / ATTR_MACROS);
+  assign access_select = read_valid ? dispatch_select : ring_select;
+  assign access_word = read_valid ? dispatch_word : ring_word;
 
   always_ff @(posedge clk) begin
     if (rst_local) begin
@@ -101,7 +110,7 @@ module attr_table
       slot_dispatch <= 1'b0;
       slot_ring <= 1'b0;
     end else begin
-      macro_enable <= (read_valid || ring_issue) ? ATTR_MACROS'(1) << access_conn[SELECT_BITS-1:0] : '0;
+      macro_enable <= (read_valid || ring_issue) ? ATTR_MACROS'(1) << access_select : '0;
       macro_write <= !read_valid && ring_issue && ring_write;
       slot_dispatch <= read_valid;
       slot_ring <= ring_issue;
@@ -109,8 +118,8 @@ module attr_table
   end
 
   always_ff @(posedge clk) begin
-    macro_address <= access_conn[SELECT_BITS +: 8];
-    macro_select <= access_conn[SELECT_BITS-1:0];
+    macro_address <= access_word;
+    macro_select <= access_select;
   end
 
   // attribute macros

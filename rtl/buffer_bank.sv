@@ -54,11 +54,11 @@ module buffer_bank
   localparam logic [1:0] KIND_CANCEL = 2'd2;
 
   typedef struct packed {
-    logic [1:0]           kind;
-    logic [7:0]           word;
-    logic [ID_BITS-1:0]   id;
-    logic [CONN_BITS-1:0] conn;
-    logic                 bad;
+    logic [1:0]                 kind;
+    logic [7:0]                 word;
+    logic [ID_BITS-1:0]         id;
+    logic [CONN_INDEX_BITS-1:0] conn;
+    logic                       bad;
   } access_t;
 
   logic rst_local;
@@ -119,7 +119,7 @@ module buffer_bank
     retire_access.kind = KIND_RETIRE;
     retire_access.word = retire_word;
     retire_access.id = retire_id;
-    retire_access.conn = retire_conn;
+    retire_access.conn = connection_index(retire_conn);
     retire_access.bad = retire_bad;
   end
 
@@ -194,14 +194,14 @@ module buffer_bank
   end
 
   // slot stage: macro inputs
-  logic                 macro_enable;
-  logic                 macro_write;
-  logic [7:0]           macro_address;
-  logic                 slot_retire;
-  logic                 slot_cancel;
-  logic [ID_BITS-1:0]   slot_id;
-  logic [CONN_BITS-1:0] slot_conn;
-  logic                 slot_bad;
+  logic                       macro_enable;
+  logic                       macro_write;
+  logic [7:0]                 macro_address;
+  logic                       slot_retire;
+  logic                       slot_cancel;
+  logic [ID_BITS-1:0]         slot_id;
+  logic [CONN_INDEX_BITS-1:0] slot_conn;
+  logic                       slot_bad;
 
   always_ff @(posedge clk) begin
     if (rst_local) begin
@@ -255,17 +255,17 @@ module buffer_bank
   assign check_entry = read_data;
 
   // read stage
-  logic                 read_retire;
-  logic                 read_cancel;
-  logic [7:0]           read_word;
-  logic [ID_BITS-1:0]   read_id;
-  logic [CONN_BITS-1:0] read_conn;
-  logic                 read_bad;
-  logic                 read_valid;
-  logic                 clear_now;
-  logic                 entry_conn_match;
+  logic                       read_retire;
+  logic                       read_cancel;
+  logic [7:0]                 read_word;
+  logic [ID_BITS-1:0]         read_id;
+  logic [CONN_INDEX_BITS-1:0] read_conn;
+  logic                       read_bad;
+  logic                       read_valid;
+  logic                       clear_now;
+  logic                       entry_conn_match;
 
-  assign entry_conn_match = read_data[ENTRY_CONN_LSB +: CONN_BITS] == read_conn;
+  assign entry_conn_match = read_data[ENTRY_CONN_LSB +: CONN_INDEX_BITS] == read_conn;
   assign clear_now = read_valid && (read_cancel || (read_retire && !read_bad && entry_conn_match));
 
   always_ff @(posedge clk) begin

@@ -78,15 +78,15 @@ module buffer_check
   assign bank_check_word = check_stag[18:11];
 
   // stage 1: macro address registered in the bank
-  logic                 valid_1;
-  logic [7:0]           key_1;
-  logic                 high_clear_1;
-  logic [TAG_BITS-1:0]  tag_1;
-  logic [2:0]           bank_1;
-  logic [47:0]          address_1;
-  logic [31:0]          length_1;
-  logic [CONN_BITS-1:0] conn_1;
-  logic                 access_1;
+  logic                       valid_1;
+  logic [7:0]                 key_1;
+  logic                       high_clear_1;
+  logic [TAG_BITS-1:0]        tag_1;
+  logic [2:0]                 bank_1;
+  logic [47:0]                address_1;
+  logic [31:0]                length_1;
+  logic [CONN_INDEX_BITS-1:0] conn_1;
+  logic                       access_1;
 
   always_ff @(posedge clk) begin
     if (rst_local) begin
@@ -103,20 +103,20 @@ module buffer_check
     bank_1 <= check_stag[10:8];
     address_1 <= check_address;
     length_1 <= check_length;
-    conn_1 <= check_conn;
+    conn_1 <= connection_index(check_conn);
     access_1 <= check_access;
   end
 
   // stage 2: macro read; form the end of the access
-  logic                 valid_2;
-  logic [7:0]           key_2;
-  logic                 high_clear_2;
-  logic [TAG_BITS-1:0]  tag_2;
-  logic [2:0]           bank_2;
-  logic [47:0]          address_2;
-  logic [48:0]          end_2;
-  logic [CONN_BITS-1:0] conn_2;
-  logic                 access_2;
+  logic                       valid_2;
+  logic [7:0]                 key_2;
+  logic                       high_clear_2;
+  logic [TAG_BITS-1:0]        tag_2;
+  logic [2:0]                 bank_2;
+  logic [47:0]                address_2;
+  logic [48:0]                end_2;
+  logic [CONN_INDEX_BITS-1:0] conn_2;
+  logic                       access_2;
 
   always_ff @(posedge clk) begin
     if (rst_local) begin
@@ -165,7 +165,7 @@ module buffer_check
   always_ff @(posedge clk) begin
     task_valid_3 <= entry_valid && high_clear_2;
     key_ok_3 <= entry[ENTRY_KEY_LSB +: 8] == key_2;
-    conn_ok_3 <= entry[ENTRY_CONN_LSB +: CONN_BITS] == conn_2;
+    conn_ok_3 <= entry[ENTRY_CONN_LSB +: CONN_INDEX_BITS] == conn_2;
     right_ok_3 <= access_2 ? entry[ENTRY_WRITE_BIT] : entry[ENTRY_READ_BIT];
     tag_3 <= tag_2;
     address_3 <= address_2;

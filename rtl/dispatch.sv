@@ -397,7 +397,7 @@ module dispatch
   always_ff @(posedge entry_clk) begin
     entry[ENTRY_BASE_LSB +: 48] <= desc_base;
     entry[ENTRY_LENGTH_LSB +: 32] <= desc_length;
-    entry[ENTRY_CONN_LSB +: CONN_BITS] <= desc_conn;
+    entry[ENTRY_CONN_LSB +: CONN_BITS] <= CONN_BITS'(connection_index(desc_conn));
     entry[ENTRY_READ_BIT] <= desc_read;
     entry[ENTRY_WRITE_BIT] <= desc_write;
     entry[ENTRY_KEY_LSB +: 8] <= offer_key;

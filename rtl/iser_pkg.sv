@@ -6,6 +6,7 @@ package iser_pkg;
   localparam int BANKS = CONNECTIONS / 128;
   localparam int ATTR_MACROS = CONNECTIONS / 256;
   localparam int CONN_BITS = 11;
+  localparam int CONN_INDEX_BITS = $clog2(CONNECTIONS);
   localparam int BANK_BITS = $clog2(BANKS);
   localparam int WORD_BITS = 7;
   localparam int TASKS = 2048;
@@ -87,6 +88,17 @@ package iser_pkg;
     logic [31:0] difference;
     difference = a - b;
     return difference[31];
+  endfunction
+
+  // Take a port's connection number modulo CONNECTIONS. The number is below 2,048, at most twice
+  // CONNECTIONS, so one subtraction is enough. At a power of two only the low bits are kept.
+  function automatic logic [CONN_INDEX_BITS-1:0] connection_index(input logic [CONN_BITS-1:0] conn);
+    logic [CONN_BITS:0] lowered;
+    lowered = {1'b0, conn} - (CONN_BITS + 1)'(CONNECTIONS);
+    if (CONNECTIONS == 2 ** CONN_INDEX_BITS || lowered[CONN_BITS]) begin
+      return CONN_INDEX_BITS'(conn);
+    end
+    return CONN_INDEX_BITS'(lowered);
   endfunction
 
 endpackage
