@@ -44,16 +44,21 @@ module tile_picker
     return {found[0], index[0]};
   endfunction
 
-  // One search serves both classes on alternate cycles, with the pointer of the class searched next kept ready
+  // One search serves both classes on alternate cycles, with the pointer of the class searched next
+  // kept ready. A grant makes its class the next one searched, so that the granted class is offered
+  // again 3 cycles after the grant while the other class keeps its offer.
   logic                 phase;
+  logic                 phase_next;
   logic [WORD_BITS-1:0] pointer [2];
   logic [WORD_BITS-1:0] search_pointer;
   logic [WORDS-1:0]     eligible;
 
+  assign phase_next = grant_valid ? grant_class : !phase;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       search_pointer <= '1;
-    end else if (grant_valid && (grant_class != phase)) begin
+    end else if (grant_valid) begin
       search_pointer <= grant_index;
     end else begin
       search_pointer <= pointer[!phase];
@@ -97,6 +102,7 @@ module tile_picker
 
   // register the group results with the class and the pointer group they belong to
   logic                   held_valid;
+  logic                   held_crossed;
   logic                   held_class;
   logic [GROUP_BITS-1:0]  held_pointer_group;
   logic [GROUPS-1:0]      held_group_found;
@@ -104,14 +110,18 @@ module tile_picker
   logic                   held_masked_found;
   logic [OFFSET_BITS-1:0] held_masked_index;
 
-  // A grant voids the results in flight too, because the busy flag and the pointer change only at its edge
+  // A grant voids the search of its own class in flight, because the busy flag and the pointer change
+  // only at its edge. A search of the other class in that cycle is marked, since a class change can
+  // put the granted connection into it.
   always_ff @(posedge clk) begin
     if (rst) begin
       phase <= 1'b0;
       held_valid <= 1'b0;
+      held_crossed <= 1'b0;
     end else begin
-      phase <= !phase;
-      held_valid <= !grant_valid;
+      phase <= phase_next;
+      held_valid <= !(grant_valid && (grant_class == phase));
+      held_crossed <= grant_valid && (grant_class != phase);
     end
   end
 
@@ -163,15 +173,29 @@ module tile_picker
     end
   end
 
-  // Gate each class's winner on its own search cycle. A granted tile drops both winners,
-  // because its busy flag is set only at this edge, so the grant and the reset also open both gates.
+  // Gate each class's winner on its own search cycle. A grant withdraws the winner of its class, since
+  // the busy flag is set only at this edge, and drops the other class's winner only when it names the
+  // granted connection, which a class change can cause. The grant and the reset open both gates.
   for (genvar class_index = 0; class_index < 2; class_index++) begin : gen_winner
     logic                 winner_clock;
     logic                 searched;
+    logic                 granted_here;
+    logic                 taken;
     logic                 valid_next;
     logic [WORD_BITS-1:0] index_next;
 
     assign searched = held_class == 1'(class_index);
+    assign index_next = searched ? next_index : winner_index[class_index];
+
+    // Find the granted connection in this class's next winner. A search that ran during a grant of
+    // the other class is checked one cycle later against that class's pointer, which then holds the grant.
+    always_comb begin
+      granted_here = grant_valid && (grant_class == 1'(class_index));
+      taken = grant_valid && (index_next == grant_index);
+      if (searched && held_crossed && (next_index == pointer[!class_index])) begin
+        taken = 1'b1;
+      end
+    end
 
     clock_gate winner_gate (
       .clk(clk),
@@ -181,14 +205,13 @@ module tile_picker
     );
 
     always_comb begin
-      if (rst || grant_valid) begin
+      if (rst || granted_here || taken) begin
         valid_next = 1'b0;
       end else if (searched) begin
         valid_next = held_valid & next_found;
       end else begin
         valid_next = winner_valid[class_index];
       end
-      index_next = searched ? next_index : winner_index[class_index];
     end
 
     always_ff @(posedge winner_clock) begin
