@@ -15,11 +15,26 @@ proc registers_on {clock patterns} {
     return $found
 }
 
+# Return the data pins of registers, without their clock and scan pins.
+proc data_pins {cells} {
+    set pins {}
+    foreach cell $cells {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {![regexp {/(CLK|SI|SE)$} [get_full_name $pin]]} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+
 # Receiving registers, by their clock: the first stage of every synchronizer, and the halves
 # of the ring access and event crossings that capture words held still by the other clock.
+# The bounds end at their data pins. A scan chain stays on one clock, and scan_en, which
+# reaches the SE pins from both clocks' references, is timed as a port in the shift mode.
 set sync_first_stages {*_sync.stage[0]*}
-set core_receivers [registers_on clk [list $sync_first_stages u_ring_access.*]]
-set ring_receivers [registers_on ring_clk [list $sync_first_stages u_ring_node.*]]
+set core_receivers [data_pins [registers_on clk [list $sync_first_stages u_ring_access.*]]]
+set ring_receivers [data_pins [registers_on ring_clk [list $sync_first_stages u_ring_node.*]]]
 
 # Bound the crossings and reset pins by one functional core clock period (ps), in both modes.
 set crossing_bound 714

@@ -4,6 +4,8 @@
 set scan_enable_free 1
 source [file join [file dirname [info script]] iser_sched_func.sdc]
 
-# Leave setup from scan_en untimed here. In the functional mode it is held at 0 by case
-# analysis, so no path starts at it; the shift mode times it against the 10 ns tester clock.
+# Leave setup from scan_en to the shift mode, which times it against both 10 ns tester clocks.
+# At the functional period its budget would ask for a faster tree than the tester needs. Hold
+# from scan_en stays timed here, and is the same check as in the shift mode, since it does not
+# depend on the period.
 set_false_path -setup -from [get_ports scan_en]

@@ -15,7 +15,7 @@ set ring_ports {ring_in_* ring_out_*}
 
 # Scan chain 15 runs on ring_clk, so its two pins are timed on that clock.
 set ring_scan_ports {scan_in[15] scan_out[15]}
-set core_scan_ports {scan_en}
+set core_scan_ports {}
 for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
@@ -59,3 +59,19 @@ if {$constraint_mode eq "func"} {
     set_port_budget $core_clock $core_share [concat $south_ports $north_ports $receive_ports $core_scan_ports]
     set_port_budget $ring_clock $ring_share [concat $ring_ports $ring_scan_ports]
 }
+
+# scan enable
+# scan_en reaches the scan flops and clock gates of both clocks, so it gets the scan budget
+# against each clock, the second as an added delay.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core_clock -max $core_share $scan_enable
+set_input_delay {*}$core_clock -min 0 $scan_enable
+set_input_delay {*}$ring_clock -add_delay -max $ring_share $scan_enable
+set_input_delay {*}$ring_clock -add_delay -min 0 $scan_enable
+
+# Cut hold from scan_en on the ring_clk reference to the clk registers. The tester changes scan_en
+# once a shift cycle, and each clock's registers see that change from their own clock's mean
+# arrival, so this pairing would ask the tree for the gap between the ring_clk and clk means as
+# hold delay at every clk register. The clk reference times their hold. Setup on both pairings
+# stays timed, so that every path between the clocks keeps its bound.
+set_false_path -hold -from [get_clocks ring_clk] -through $scan_enable -to [get_clocks clk]

@@ -51,7 +51,8 @@ if {[llength $redundant]} {
 # The inputs are left bare here. Their paths have setup slack to spare and the external driver
 # keeps their slew well under the limit, but hold at the fast corner needs a delay cell on most
 # of them, which the clock tree stage adds and which then serves as the port's buffer.
-# scan_en is under case analysis, so it gets its buffer by hand and its tree from repair_design.
+# scan_en has no setup constraint in the layout, so it gets its buffer by hand and its tree from
+# repair_design.
 insert_buffer -net [get_nets -of_objects [get_ports scan_en]] -buffer_cell BUFx4_ASAP7_75t_R \
     -buffer_name scan_en_buffer -net_name scan_en_buffered
 

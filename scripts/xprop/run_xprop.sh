@@ -1,7 +1,8 @@
 #!/bin/bash
 # Four-state reset run
 # Usage: run_xprop.sh OUT_DIR "SEEDS" SIMULATOR_COMMAND...
-# The word SEED in the command is replaced by each seed in turn. Run it from the repository root.
+# The word SEED in the command is replaced by each seed in turn, and the clock periods of
+# design.json are added to it as plusargs. Run it from the repository root.
 set -u
 
 out_dir=$1
@@ -26,6 +27,14 @@ if [ -n "$missing" ]; then
   exit 1
 fi
 
+# take the clock periods from the design's description
+periods=$(python3 -c '
+import json, sys
+clocks = {clock["port"]: clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"]}
+print("+clk_period_ns=%s +ring_period_ns=%s" % (clocks["clk"], clocks["ring_clk"]))
+' design.json) || { echo "XPROP FAIL: no clk or ring_clk period in design.json"; exit 2; }
+echo "xprop: clock periods $periods"
+
 # run each seed and judge its log
 failed=0
 for seed in $seeds; do
@@ -34,6 +43,7 @@ for seed in $seeds; do
   for word in "$@"; do
     command+=("${word//SEED/$seed}")
   done
+  command+=($periods)
   echo "xprop: seed $seed, log $log"
   "${command[@]}" 2>&1 | tee "$log"
   status=${PIPESTATUS[0]}

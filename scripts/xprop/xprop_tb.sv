@@ -3,8 +3,6 @@ module xprop_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CLK_PERIOD = 0.8;
-  localparam real RING_PERIOD = 10.0;
   localparam int  CORE_RESET_MIN = 4;
   localparam int  RING_RESET_MIN = 3;
 
@@ -69,20 +67,30 @@ module xprop_tb;
 
   iser_sched dut (.*);
 
-  // clocks, the ring phase drawn from the seed
+  // clocks at the periods given on the command line, the ring phase drawn from the seed
+  real clk_period = 0.0;
+  real ring_period = 0.0;
   real ring_phase;
   int  core_reset_cycles = CORE_RESET_MIN;
   int  ring_reset_cycles = RING_RESET_MIN;
 
   initial begin
+    if (!$value$plusargs("clk_period_ns=%f", clk_period) || !$value$plusargs("ring_period_ns=%f", ring_period) ||
+        clk_period <= 0.0 || ring_period <= 0.0) begin
+      $display("XPROP FAIL: +clk_period_ns and +ring_period_ns must give both clock periods");
+      $error("four-state reset run failed");
+      $finish;
+    end
     if (!$value$plusargs("core_reset_cycles=%d", core_reset_cycles)) core_reset_cycles = CORE_RESET_MIN;
     if (!$value$plusargs("ring_reset_cycles=%d", ring_reset_cycles)) ring_reset_cycles = RING_RESET_MIN;
-    ring_phase = 0.1 + real'($urandom % 980) / 100.0;
+    ring_phase = ring_period * (0.01 + real'($urandom % 980) / 1000.0);
+    $display("xprop: unknown start, clk at %0.3f ns, ring_clk at %0.3f ns, ring phase %0.2f ns", clk_period,
+             ring_period, ring_phase);
     fork
-      forever #(CLK_PERIOD / 2.0) clk = ~clk;
+      forever #(clk_period / 2.0) clk = ~clk;
       begin
         #(ring_phase);
-        forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+        forever #(ring_period / 2.0) ring_clk = ~ring_clk;
       end
     join_none
   end
@@ -139,18 +147,18 @@ module xprop_tb;
   // both resets from the unknown start, each at its minimum length
   task automatic apply_resets();
     @(posedge clk);
-    #(CLK_PERIOD * 0.3);
+    #(clk_period * 0.3);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     core_edges_since_reset = 0;
     ring_edges_since_reset = 0;
     fork
       begin
-        #(CLK_PERIOD * core_reset_cycles);
+        #(clk_period * core_reset_cycles);
         rst_n = 1'b1;
       end
       begin
-        #(RING_PERIOD * ring_reset_cycles);
+        #(ring_period * ring_reset_cycles);
         ring_rst_n = 1'b1;
       end
     join
@@ -433,7 +441,6 @@ module xprop_tb;
 
   initial begin
     int waited;
-    $display("xprop: unknown start, ring phase %0.2f ns", ring_phase);
     wait_clk(8);
 
     $display("xprop: rst_n low for %0d clk cycles and ring_rst_n for %0d ring_clk cycles", core_reset_cycles,
