@@ -136,7 +136,9 @@ check-flow: $(CHECK_FLOW_DB)
 
 # every level from the sources to GDS, then the sign-off command and the project's own checks
 # Every check runs, and the target fails if any one did.
-SIGNOFF_CHECKS := check-flow check-targets check-layout scan-shift xprop equivalence rtl-equivalence
+# The RTL proof against release 1.0 (rtl-equivalence) belongs to releases 1.1 and 1.2, whose RTL kept
+# its function. Release 1.3 changes the function, so the proof is left out here.
+SIGNOFF_CHECKS := check-flow check-targets check-layout scan-shift xprop equivalence
 STEPPING_B_CHECKS := stepping-b-equivalence stepping-b-scan-shift stepping-b-xprop compare-gds read-views read-views-b
 SIGNOFF_ARGS ?=
 

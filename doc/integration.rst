@@ -98,18 +98,20 @@ Reset           Minimum low time        What it does alone
 ``rst_n``       4 ``clk`` cycles        Clears the core state and RUN and sweeps the state words. Every
                 (2.86 ns, 3.2 ns on     core ready is low and every core valid is 0 until the sweep ends.
                 the 1.25 GHz part)
-                                        The ring keeps forwarding and answers core accesses with an
-                                        error reply. ``rx_out`` is not affected.
+                                        The ring keeps forwarding and answers core accesses as the
+                                        interface specification gives under Address outcomes.
+                                        ``rx_out`` is not affected.
 ``ring_rst_n``  3 ``ring_clk`` cycles   Clears the ring node's registers and framing. ``ring_out_valid``
                 (30 ns)                 is 0 until the node leaves reset. Core ports are not affected.
 ==============  ======================  ==============================================================
 
 The core readies rise about 134 ``clk`` cycles after ``rst_n`` rises (a plan value), and you take
 their rise, or sweep status bit 0, as the end of the reset. A core reset does not clear the
-attribute macros, so firmware must write each connection's attribute word again before it sets
-RUN. The rules are in the specification (sections Resets, Minimum reset lengths, Reset of the
-core alone, Reset of the ring alone) and in the interface specification (section Reset behaviour
-at the ports).
+attribute macros, so firmware must write each connection's attribute word again before it sets RUN.
+Tags and keys are handed out again from the start, so firmware must also hold RUN at 0 until no task
+of before the reset can still get a response. The rules are in the specification (sections Resets,
+Minimum reset lengths, Reset of the core alone, Reset of the ring alone) and in the interface
+specification (section Reset behaviour at the ports).
 
 Supply and IR drop
 ==================
@@ -149,15 +151,17 @@ south (host side)              ``clk``       320 ps          45%    369 ps
 north (network side)           ``clk``       360 ps          50%    329 ps
 ``rx_in``, ``rx_out``          ``clk``       400 ps          56%    289 ps
 ``ring_in_*``, ``ring_out_*``  ``ring_clk``  4 ns            40%    5.975 ns
-scan, functional mode          ``clk``       286 ps          40%    403 ps
+scan chains, functional mode   ``clk``       286 ps          40%    403 ps
 chain 15, functional mode      ``ring_clk``  4 ns            40%    5.975 ns
 every port, shift mode         either        4 ns            40%    5.975 ns
+``scan_en``, shift mode        both          4 ns            40%    5.975 ns
 =============================  ============  ==============  =====  =====================
 
 "Left inside" is the period less the external delay and 25 ps of uncertainty, at 714 ps. The
 budgets in ps are those of release 1.1, so the share of the period that they take grew, and the
 1.25 GHz part has 86 ps more inside. Chain 15 means ``scan_in[15]`` and ``scan_out[15]``, and the
-other scan ports are timed on ``clk``.
+other scan chain ports are timed on ``clk``. ``scan_en`` has its budget against both clocks (see
+Scan). In the functional mode it is held at 0 and is not timed.
 
 Since release 1.1 most data outputs are driven by the inverter behind their register, without a
 port buffer. On run Z, 655 of the 1,433 data outputs are, and they reach up to 231 ps of slew at
@@ -178,7 +182,7 @@ and any arc whose path runs through a macro is an estimate.
 Scan
 ====
 
-All 30,534 flops are scan flops in 16 chains. Chains 0 to 14 run on ``clk`` and chain 15 on
+All 30,517 flops are scan flops in 16 chains. Chains 0 to 14 run on ``clk`` and chain 15 on
 ``ring_clk``. No chain crosses a clock, and there are no lockup latches. ``scan_en`` must be held
 at 0 in functional operation. Through its own buffer tree it drives the scan multiplexers and the
 test enable of the clock gates.
@@ -186,14 +190,33 @@ test enable of the clock gates.
 =======  ============  ==============  ===================================================
 Chains   Clock         Flops           ``scan_out``
 =======  ============  ==============  ===================================================
-0 to 14  ``clk``       2,013 or 2,014  inverted on the three 2,013-flop chains (3, 7
-                                       and 11)
-15       ``ring_clk``  327             inverted
+0 to 14  ``clk``       2,012 or 2,013  inverted on the eight 2,013-flop chains (0, 2, 4,
+                                       6, 7, 9, 11 and 14)
+15       ``ring_clk``  329             inverted
 =======  ============  ==============  ===================================================
 
 The lengths come from ``build/iser_sched/scan_stitch/chains.txt``. The scan flops have only an
 inverting output, and ``scan_out`` gives ``scan_in`` inverted on a chain of odd length, which your
-patterns must allow for. A full load takes 2,014 shift cycles (20.1 us at 100 MHz).
+patterns must allow for. A full load takes 2,013 shift cycles (20.1 us at 100 MHz).
+
+``scan_en`` is timed in the shift mode as an input with 4 ns of external delay (40% of the 10 ns
+tester period) and a minimum of 0, against ``clk`` for the flops and clock gates on ``clk`` and
+against ``ring_clk`` for chain 15 and the gates on ``ring_clk``. You must therefore settle
+``scan_en`` within 4 ns of the clock edge at the block's registers. Hold from ``scan_en`` at a
+``clk`` register is timed from the ``clk`` reference alone. Its buffer tree reaches the SE pins of
+the 30,517 scan flops and the test enables of the 634 clock gates, with this insertion delay from
+the pin:
+
+======  ==================  ==================  =====================  =================
+Corner  Scan flops (ps)     Clock gates (ps)    Setup, clk/ring (ps)   Hold, clk/ring (ps)
+======  ==================  ==================  =====================  =================
+SS      122.9 to 1,578.6    225.6 to 1,488.6    +4,273.9 / +4,770.9    +59.9 / +224.9
+FF      61.2 to 774.1       123.9 to 741.0      +5,131.6 / +5,351.4    +20.6 / +110.0
+======  ==================  ==================  =====================  =================
+
+The setup and hold columns give the worst slack of the paths from ``scan_en`` in the shift mode.
+The latest pins are those of task engine bank 0. The figures were read on layout AA (release 1.3),
+on the ECO stage's extraction with the shift mode's constraints, one corner a session.
 
 ``make scan-shift`` writes the netlist of the final database and shifts a random pattern through
 the chains in the simulator with both clocks at 10 ns (``scripts/scan_shift_tb.sv``). On runs P

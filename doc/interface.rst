@@ -191,9 +191,10 @@ Descriptors
 -----------
 
 A descriptor is one beat. ``desc_tlast`` should be 1, and a beat with ``desc_tlast`` = 0 is still
-taken as one whole descriptor. Descriptors may return in any order. While RUN is 1 the block takes at
-most one descriptor every two cycles. While RUN is 0 it takes one every cycle and drops it. ``desc_tready`` is low while the core is in reset or sweeping and while
-no task tag is free, and it may also fall while work requests are held back by ``wreq_tready``.
+taken as one whole descriptor. Descriptors may return in any order. While RUN is 1 the block takes
+at most one descriptor every two cycles. While RUN is 0 it takes one every cycle and drops it.
+``desc_tready`` is low while the core is in reset or sweeping and, while RUN is 1, while no task tag
+is free. It may also fall while work requests are held back by ``wreq_tready``.
 
 .. list-table:: ``desc_tdata``
    :header-rows: 1
@@ -236,7 +237,7 @@ their responses. A completion is one beat with ``task_cpl_tlast`` = 1.
    * - [31:0]
      - Initiator Task Tag as received in the response
    * - [42:32]
-     - connection of the response
+     - connection as received in the response (all 11 bits)
    * - [43]
      - 0
    * - [47:44]
@@ -260,9 +261,10 @@ A work request is two beats, and ``wreq_tlast`` is 1 on beat 1 only. Beats of di
 requests never interleave. A work request is sent only after its task's buffer entry is valid, so a
 check that names its STag can be accepted from the moment beat 0 leaves.
 
-The task tag is 11 bits. The key is an 8-bit counter that increases at every tag allocation and is
-0 after a core reset. The STag is ``{13'b0, tag[10:0], key[7:0]}``, so a tag allocated again gets a
-different key unless the number of allocations between its two uses is a multiple of 256.
+The task tag is 11 bits. The key is an 8-bit counter that increases at every tag allocation, and the
+first allocation after a core reset gets key 0. The STag is ``{13'b0, tag[10:0], key[7:0]}``, so a
+tag allocated again gets a different key unless the number of allocations between its two uses is a
+multiple of 256.
 
 .. list-table:: Work request beat 0
    :header-rows: 1
@@ -387,9 +389,10 @@ Buffer checks and verdicts
 --------------------------
 
 Each accepted check gets exactly one verdict, in check order, with a latency of exactly 5.
-``check_ready`` is low while the core is in reset or sweeping, and for single cycles when the
-oldest queued access of a buffer bank has lost 8 of the bank's slots to checks, so that it takes
-the 9th. It is never low in two cycles running. Checks are answered while RUN is 0.
+``check_ready`` is low while the core is in reset or sweeping, and for single cycles once the
+oldest queued access of a buffer bank has lost 8 of the bank's slots to checks. The check accepted
+as ``check_ready`` falls still takes the 9th slot, so the access goes in at the 10th. It is never
+low in two cycles running. Checks are answered while RUN is 0.
 
 .. list-table:: ``check_data``
    :header-rows: 1
@@ -470,20 +473,22 @@ write data, or 0 for a read.
 
 This block is node 5 (top parameter ``RING_NODE``). A frame whose node id is not 5, or whose reply
 bit is 1, leaves on ``ring_out`` unchanged one ring cycle after it arrives, both words. A request
-frame for node 5 is taken off the ring and leaves ``ring_out`` idle (``ring_out_valid`` = 0) in its
-place. Its reply frame leaves on ``ring_out`` when the access is done. The reply header has
-reply = 1, node 5, the same address and write bit, and the error bit, and the reply data word holds
-the read data, or 0 for a write or an error.
+frame for node 5 is taken off the ring. Its reply takes the request's own two slots, one ring cycle
+after they arrive, when the request is for the ID, error status or reject counter, for an unmapped
+address, arrives while another access is served, or is a core-domain access that is refused at once
+because a reset handshake runs. A core-domain access that is served leaves its two slots idle
+(``ring_out_valid`` = 0), and its reply frame leaves on ``ring_out`` when the access is done. The
+reply header has reply = 1, node 5, the same address and write bit, and the error bit, and the reply
+data word holds the read data, or 0 for a write or an error.
 
 Flow control
 ------------
 
 The ring master keeps at most one access outstanding on the whole ring and waits for its reply.
 Every read and every write gets exactly one reply. A request for node 5 that arrives while an access
-is still being served is answered at once with an error reply in the two slots of its own frame,
-so that error reply leaves ahead of the reply of the access being served, which completes
-unchanged. The master must send no other frame while an access is
-outstanding.
+is still being served gets an error reply in its own slots (see Framing), ahead of the reply of the
+access being served, which completes unchanged. The master must send no other frame while an
+access is outstanding.
 
 Register map
 ------------
@@ -534,6 +539,8 @@ Register map
      - not cleared by a reset
 
 Unused bits of the ID, control and sweep status registers read 0, and writes to them are ignored.
+A write to a read-only register (ID, reject counter, sweep status) is ignored and answered without
+error, apart from the reset cases under Address outcomes.
 The state and attribute ranges cover conn 0 to 2,047. Below 2,048 connections, conn is taken modulo
 ``CONNECTIONS``, so the upper part of each range repeats the lower part.
 
@@ -580,8 +587,8 @@ The state and attribute ranges cover conn 0 to 2,047. Below 2,048 connections, c
    * - 2
      - a ring access answered with error = 1
    * - 3
-     - a count overflow, when a doorbell stops pending or a send completion stops slots at the
-       maximum
+     - a count overflow, when the sum of a doorbell or send completion passes 4,095 and is held
+       at 4,095
    * - 4
      - a descriptor or send completion dropped while RUN is 0
    * - 5
@@ -590,18 +597,18 @@ The state and attribute ranges cover conn 0 to 2,047. Below 2,048 connections, c
      - 0
 
 Error events and rejects reach the ring domain as messages from the core, so the error status and
-the reject counter change a few ring cycles after the event that caused them. In stepping B, bit 5
-is set whenever a message carries one or more rejects, and a write with bit 5 = 1 clears it like the
-other bits.
+the reject counter change at most 150 ns after the event that caused them, at both speed grades
+(derived in the specification, section Ring node). In stepping B, bit 5 is set whenever a message
+carries one or more rejects, and a write with bit 5 = 1 clears it like the other bits.
 
 Address outcomes
 ----------------
 
 An access to an address that is not in the map returns 0 with error = 1 for a read, and is ignored
-with error = 1 for a write. An access to a core-domain address (control, sweep status, state or
-attributes) while the core is in reset or sweeping gets an error reply with data 0. Sweep status
-bit 0 therefore reads 1 whenever the read succeeds, and an error reply to it means that the core is
-not ready.
+with error = 1 for a write. An access to the control register, the state or the attributes while
+the core is in reset or sweeping gets an error reply with data 0. An access to sweep status gets an
+error reply until the crossing's reset handshake has ended, and a read of it then returns 0 without
+error until the sweep ends. Bit 0, not the error bit, therefore tells you that the core is ready.
 
 Receive pass-through
 ====================
@@ -629,8 +636,8 @@ The minimum lengths are 4 ``clk`` cycles of ``rst_n`` low and 3 ``ring_clk`` cyc
    * - valids (``fetch_valid``, ``wreq_tvalid``, ``task_cpl_tvalid``, ``verdict_valid``)
      - 0 over the same time
    * - ring
-     - keeps forwarding frames. The ID, error status and reject counter are served. Accesses to
-       the core domain get error replies until the sweep ends.
+     - keeps forwarding frames. The ID, error status and reject counter are served, and accesses
+       to the core domain are answered as given under Address outcomes.
    * - ``rx_out``
      - not affected
 
@@ -701,14 +708,15 @@ order). Each bank takes at most one operation per cycle, and a D operation (disp
 
    * - Case
      - Outcome
-   * - A check and the retire of the same task in adjacent cycles
-     - When the response that retires the task is accepted within 32 cycles before or after the
-       check, the verdict may be either the task's verdict or reason 1 (task not valid). Otherwise
-       the verdict follows the order. A check accepted more than 32 cycles after the response gets
-       reason 1 (or reason 2 if the tag already holds a new task), and one accepted more than 32
-       cycles before it is judged against the live task. The window covers a retire read that
-       waits in its buffer bank's six-entry queue behind checks on every cycle, where the
-       starvation rule serves the oldest queued access in the 9th slot that it could have taken.
+   * - A check and the retire of the same task close together
+     - When the check is accepted at most 32 cycles before or at most 61 cycles after the
+       response that retires the task, the verdict may be either the task's verdict or reason 1
+       (task not valid). Otherwise the verdict follows the order. A check accepted more than 61
+       cycles after the response gets reason 1 (or reason 2 if the tag already holds a new task),
+       and one accepted more than 32 cycles before it is judged against the live task. The 61
+       cycles assume the worst case, five accesses queued ahead of the retire read in its buffer
+       bank and a check into that bank in every cycle that ``check_ready`` allows (derived in the
+       specification, section Buffer check and buffer banks).
    * - A check that names the STag of a task whose work request has not left
      - reason 1 until the task's buffer entry has been written, then judged like any other check.
        The entry is always written before beat 0 leaves, so a target that has the work request
@@ -717,7 +725,9 @@ order). Each bank takes at most one operation per cycle, and a D operation (disp
      - Each is judged on its own against the same entry, and the verdicts leave in check order.
    * - A doorbell and a dispatch of one connection
      - Both apply and the order is free. Pending is an exact count, so the result is the same
-       either way.
+       either way, except when pending plus the doorbell's count passes 4,095. The order then
+       decides between 4,094 and 4,095 and can decide whether the overflow event is raised. Slots
+       behave the same way with a send completion and a dispatch.
    * - A response and a dispatch in one bank in one cycle
      - The D operation goes first and the response follows. Both apply.
    * - Back-to-back operations on one connection
@@ -725,7 +735,8 @@ order). Each bank takes at most one operation per cycle, and a D operation (disp
        earlier ones, so the state equals that of applying them one at a time.
    * - Operations from different interfaces on one connection
      - Doorbells, responses, send completions and dispatches commute (additions to pending and
-       slots, advances of CmdSN and MaxCmdSN), so the final state does not depend on their order.
+       slots, advances of CmdSN and MaxCmdSN), so the final state does not depend on their order,
+       except at the maximum of pending or slots as for a doorbell and a dispatch above.
        Operations from one interface on one connection stay in arrival order.
    * - A ring write of a connection's state during traffic
      - It is applied at its place in the bank order. Operations before it are overwritten in the
@@ -736,7 +747,7 @@ order). Each bank takes at most one operation per cycle, and a D operation (disp
      - The order is free. The work request carries the old or the new QP number. A descriptor
        accepted after the write's reply has left gets the new one.
    * - A ring access during a core reset or sweep
-     - error reply, data 0
+     - as given under Address outcomes
    * - A second ring request while one is served
      - error reply at once, ahead of the current reply. The access being served is not disturbed.
    * - Doorbells while RUN is 0
@@ -744,7 +755,14 @@ order). Each bank takes at most one operation per cycle, and a D operation (disp
    * - Descriptors and send completions while RUN is 0
      - accepted and dropped
    * - A descriptor for a connection that has no fetch in flight
-     - dropped, with no work request. The tag taken for it is returned.
+     - dropped, with no work request. Its buffer entry is written and stays valid until beat 0 of
+       every work request ahead of it has left and its cancel has been served in its buffer bank.
+       A check that names its STag meanwhile is judged against it. The tag is then returned. With
+       ``wreq_tready`` low the entry can stay valid for hundreds of cycles.
+   * - A descriptor and the pick of its connection
+     - A descriptor accepted at either of the two edges before the first edge at which
+       ``fetch_valid`` is 1 with its connection may be taken as that fetch's descriptor or
+       dropped. One accepted earlier is dropped.
    * - A response with retire = 0
      - updates the window only, with no retire and no completion
    * - A window update with MaxCmdSN behind ExpCmdSN - 1
@@ -753,6 +771,11 @@ order). Each bank takes at most one operation per cycle, and a D operation (disp
      - The window update applies and a completion with the outcome code goes to the host. The tag
        is freed only when the task is valid and the connection matches, so an STag mismatch
        (outcome 3) still retires the task.
+   * - A retire that names a free tag, or a task that is being retired, while a descriptor takes
+       that tag
+     - The order is free. The retire read and the new entry write are served in the order in
+       which they reach the buffer bank, so the retire gets outcome 1 or is judged against the new
+       task, which it retires when the connection matches.
    * - Pending or slots at the maximum
      - A doorbell or send completion that would pass the maximum leaves the field at the maximum.
        A dispatch at 0 leaves the field at 0.
@@ -761,7 +784,7 @@ order). Each bank takes at most one operation per cycle, and a D operation (disp
        window and the updates behave the same across the wrap. A difference of exactly
        2\ :sup:`31` counts as behind in both directions.
    * - All task tags in use
-     - ``desc_tready`` stays low until a retire frees a tag.
+     - While RUN is 1, ``desc_tready`` stays low until a retire frees a tag.
 
 Error cases
 ===========
@@ -788,8 +811,8 @@ Error cases
    * - ring access to an unmapped address
      - read returns 0, write ignored, error = 1
      - 2
-   * - ring access to the core domain during a core reset or sweep, or while the ring reset
-       handshake runs
+   * - ring access to the core domain refused during a core reset, the sweep or a reset
+       handshake (see Address outcomes)
      - error reply, data 0
      - 2
    * - ring request while another is served

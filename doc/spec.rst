@@ -415,8 +415,8 @@ the new word in S2 and writes it in S3.
    * - Sweep
      - the word becomes 0.
 
-A doorbell or send completion that stops at 4,095 raises the overflow event (error status bit 3).
-The D operation stops at 0 silently.
+A doorbell or send completion whose sum passes 4,095 is held at 4,095 and raises the overflow event
+(error status bit 3). A sum of exactly 4,095 raises none. The D operation stops at 0 silently.
 
 After each operation the bank writes the connection's flags from the new word:
 
@@ -457,7 +457,8 @@ Buffer entry
 
 Each task has one 128-bit buffer entry at word ``tag / 8`` of buffer bank ``tag mod 8``. It holds
 the key (8 bits), the buffer base address (48 bits), the buffer length in bytes (32 bits), the
-connection (11 bits) and the remote read and remote write rights (one bit each). The other 27 bits
+connection modulo ``CONNECTIONS`` (in an 11-bit field) and the remote read and remote write rights
+(one bit each). The other 27 bits
 are 0. The bit positions are set in ``iser_pkg``. The task's STag is not stored, because it is
 ``{13'b0, tag, key}`` and the tag is the entry's address.
 
@@ -567,9 +568,13 @@ flag.
 
 Each tile keeps per class the word of its last pick (word 127 after a reset) and offers, in a
 register, the first eligible connection of that class after it, in ascending word order with
-wrap-around. A flag change reaches the tile's offer within 3 cycles after S4. A pick sets B in the
-tile, and the granted tile withdraws both of its offers at the grant and takes no part in the
-picks made within 4 cycles of it, so a connection is never picked twice for one fetch.
+wrap-around. A flag change reaches the tile's offer within 4 cycles after S4. A pick sets B in the
+tile. The granted tile withdraws the offer of the granted class at the grant, searches that class
+again from the granted word in the next cycle, and offers it again from the 4th cycle after the pick,
+so it takes no part in that class's picks made 2 or 3 cycles after it. The offer of the other class
+stays and can be picked 2 cycles after the first. It is withdrawn as well only when a class change
+has put the granted connection into it. A connection is therefore never picked twice for one
+fetch.
 
 Central picker
 --------------
@@ -577,9 +582,14 @@ Central picker
 The central picker makes one pick every two cycles. It keeps per class the tile of its last pick
 (the last tile after a reset). It takes the class other than its last pick's when tiles offer both
 (class 0 first after a reset), otherwise the offered class, and within the class the first
-offering tile after its pointer. A class whose only offers come from a tile granted within the
-last 4 cycles is therefore passed over for that pick. With connections interleaved
-over the banks, this visits the connections of a class in ascending order when all are eligible.
+offering tile after its pointer. A class whose only offer comes from the tile of its own last
+pick, made 2 or 3 cycles before, is passed over for that pick. A tile withdraws a class's offer only
+after a pick of that class from it, so it never loses its turn in the class's round robin. An
+eligible connection of class c, in a tile with n eligible connections of that class (itself
+included), is therefore picked within n x B picks of class c, where B is the number of tiles
+offering class c, and within 2 x n x ``BANKS`` picks in all. With ``fetch_ready`` high that is at
+most 4 x n x ``BANKS`` + 2n + 4 cycles. With connections interleaved over the banks, this visits the
+connections of a class in ascending order when all are eligible.
 The pick sets B and issues a fetch request for the connection, and a pick waits while
 ``fetch_ready`` is low. No pick is made while the core is in reset or sweeping.
 
@@ -637,11 +647,25 @@ exactly 5 cycles after the check is accepted.
 
 A check reads its buffer bank at a fixed offset from its acceptance, so a cycle in which no check is
 accepted leaves every buffer bank free at that offset. When the oldest queued access has lost 8
-slots to checks, ``check_ready`` is held low for one cycle, and that access goes in at the 9th slot. This
-bounds the wait of every queued access and keeps the verdict latency fixed. The
-load with checks, retires and dispatch writes spread evenly is (1 + 1 + 0.5) / 8 = 0.31 accesses per
-bank per cycle, so the rule does not act. With every check aimed at one bank, each starved access
-costs one cycle of ``check_ready``, and dispatch and responses keep running.
+slots to checks, ``check_ready`` is held low for one cycle. The check accepted as it falls still
+takes the 9th slot, and the access goes in at the 10th. This bounds the wait of every queued access
+and keeps the verdict latency fixed. The load with checks, retires and dispatch writes spread evenly
+is (1 + 1 + 0.5) / 8 = 0.31 accesses per bank per cycle, so the rule does not act. With every check
+aimed at one bank, each starved access costs one cycle of ``check_ready``, and dispatch and
+responses keep running.
+
+A retire read that waits in a starved bank clears its valid bit late, and this sets the window in
+which a check may still find a retired task (interface specification, section When requests meet).
+A bank's access queue has six entries and holds at most four retire reads, one entry write and one
+cancel, because the response unit keeps four retire credits per bank and dispatch keeps at most one
+write and one cancel pending per bank. With the response accepted at edge 0, its retire read enters
+the queue at edge 2. In the worst case five accesses are ahead of it, the first of them has just
+become the oldest, and a check goes into the bank in every cycle that ``check_ready`` allows. Each
+of the five then takes 10 slots, and the read is served in the slot of cycle 2 + 5 x 10 + 9 = 61.
+The macro samples it at edge 63 and the valid bit clears at edge 64. A check samples the valid bit
+at the second edge after its acceptance and sees a clear made at that edge, so every check accepted
+at edge 62 or later finds the task retired. The earliest clear is at edge 5, when the read is served
+at once, so a check accepted up to 2 cycles after the response always finds the task valid.
 
 Ring node
 ---------
@@ -665,13 +689,21 @@ Events cross from the core to the ring domain on a second handshake of the same 
 carries the number of rejected verdicts since the last message (8 bits, held at 255 until sent) and
 the error event bits [4:0]. Its arrival in the ring domain is the reject pulse, which adds the count
 to the reject counter and ORs the bits into the error status. At 1.4 GHz one four-phase cycle of
-this handshake takes at most about 66 ns (two passes through the two-stage ``ring_clk``
-synchronizer at up to 30 ns each, two through the three-stage ``clk`` synchronizer at up to
-2.86 ns each, and one ``clk`` cycle of 0.714 ns), which is about 93 ``clk`` cycles. At one check
-per cycle a message therefore carries at most about 93 rejects against the 255 that the count
-holds, a margin of 2.7 times. The count would stop at 255 only with ``ring_clk`` below about
-34 MHz. On the 1.25 GHz part the cycle takes 67.2 ns (84 ``clk`` cycles), and the count would stop
-only below about 30 MHz.
+this handshake, from a rise of the request to the next, takes at most 87.1 ns: two passes
+through the two-stage ``ring_clk`` synchronizer at up to 30 ns each, two ``ring_clk`` edges for the
+acknowledge register (20 ns), two passes through the three-stage ``clk`` synchronizer at up to
+2.86 ns each, and two ``clk`` cycles (1.43 ns) to clear and set the request. That is about 122
+``clk`` cycles, so at one check per cycle a message carries at most about 122 rejects against the
+255 that the count holds, a margin of 2.1 times. The count would stop at 255 only with ``ring_clk``
+below about 46 MHz. On the 1.25 GHz part the cycle takes 88.0 ns (110 ``clk`` cycles), and the count
+would stop only below about 41 MHz.
+
+An event reaches the error status and the reject counter at most 138.6 ns after the edge at which
+its pulse rises (139.6 ns at 1.25 GHz). The core half takes two cycles to collect it, a message sent
+just before then may still hold the handshake for one cycle, and the next request then takes up to
+30 ns to pass the synchronizer, one ``ring_clk`` edge to register its arrival and one more to update
+the registers (1.43 + 87.14 + 30 + 20 ns). The interface specification rounds this up to 150 ns for
+both parts.
 
 Pass-through
 ------------
@@ -703,16 +735,22 @@ you must write each connection's attribute word again before you set RUN.
 
 The ring node's own registers (ID, error status, reject counter) keep their values, and the ring
 keeps forwarding frames. A ring access that is in the core when the reset arrives gets an error
-reply, and so does every access to the core while it is in reset or sweeping. Events that occur
-while the event crossing's core half is in reset are lost.
+reply. Other accesses to the core domain during the reset and the sweep are answered as the
+interface specification gives under Address outcomes. Events that occur while the event crossing's
+core half is in reset are lost.
 
 While RUN is 0, doorbells are held off and descriptors and send completions are dropped, while
 responses still update windows and retire tasks and checks are answered. This lets descriptors
 fetched and sends posted before the reset drain without touching the swept state. You set RUN once
-the host has no old fetch or send outstanding. The picker makes no pick while RUN is 0, so no
-fetch goes out for a descriptor that would be dropped. A fetch already issued when you clear RUN
-still has its descriptor dropped, and that connection keeps B set until the next core reset, so
-you clear RUN only ahead of a core reset.
+the host has no old fetch or send outstanding and no task of before the reset can still get a
+response (for example, once the connections' queue pairs have been reset), because tags and keys are
+handed out again from the start. The first task after the reset gets the tag and STag of the first
+task before it, so a late response for an old task can retire the new one. RFC 7143, iSCSI Protocol
+(Consolidated), section "Initiator Task Tag", requires a tag to identify one task while that task
+exists, and only the firmware can ensure this across a core reset. The picker makes no pick while
+RUN is 0, so no fetch goes out for a descriptor that would be dropped. A fetch already issued when
+you clear RUN still has its descriptor dropped, and that connection keeps B set until the next core
+reset, so you clear RUN only ahead of a core reset.
 
 Reset of the ring alone
 -----------------------
@@ -1196,7 +1234,7 @@ Clocking
 ========
 
 ``clk`` enters at the centre of the south edge and is built as one balanced tree over the whole
-core. The 80 macro clock pins (two per regfile, one per single-port macro) hang on the register tree
+core. The 44 macro clock pins (two per regfile, one per single-port macro) hang on the register tree
 and are balanced to arrive 30 to 60 ps ahead of the flops' mean. This covers most of the macros'
 50 ps input hold and gives the read paths the same time back, in place of about 20,000 hold buffers
 (about five on each of some 4,000 switching macro inputs). ``ring_clk`` enters on the south edge
@@ -1208,8 +1246,9 @@ Clock gating
 Every register group on ``clk`` that holds its value on most cycles is clock-gated. A gate's enable
 is the OR of every condition that writes one of its registers, the unit's reset included, so a
 gated register sees exactly the writes that an ungated one with a feedback mux would see.
-``make rtl-equivalence`` proves this against the RTL of release 1.0 (commit 04e48fc), register by
-register, with each gate read as the enable of its flops. Gates are wrapped in ``clock_gate``,
+``make rtl-equivalence`` proved this for releases 1.1 and 1.2 against the RTL of release 1.0
+(commit 04e48fc), register by register, with each gate read as the enable of its flops. Release 1.3
+changes the function of the buffer compares and the tile picker, so the proof no longer applies. Gates are wrapped in ``clock_gate``,
 which uses ICGx1_ASAP7_75t_R, and take ``scan_en`` on their test enable.
 
 .. list-table:: Clock-gated groups on clk

@@ -148,7 +148,7 @@ reason = "the engine state is reset to IDLE and is only ever given one of its fi
 [[coverage.exclude]]
 module = "event_cross"
 text = ["if (reject_base != 8'hff) begin"]
-reason = "one handshake cycle of the event crossing takes at most about 93 clk cycles at 1.4 GHz (84 at 1.25 GHz), so at one check per cycle the reject count never reaches the 255 at which it holds"
+reason = "one handshake cycle of the event crossing takes at most about 122 clk cycles at 1.4 GHz (110 at 1.25 GHz), so at one check per cycle the reject count never reaches the 255 at which it holds"
 
 # reset pins, each into its own synchronizer
 [[crossing]]
