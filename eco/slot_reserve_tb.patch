@@ -10,7 +10,7 @@
    // fixed latencies in clk edges
    localparam int CHECK_LATENCY = 5;
    localparam int RX_LATENCY = 2;
-@@ -336,7 +339,7 @@
+@@ -350,7 +353,7 @@
      endfunction
  
      function bit eligible(int c);
@@ -21,7 +21,7 @@
      // doorbell; returns 1 when pending saturated
 --- a/tb/iser_sched_tb.sv
 +++ b/tb/iser_sched_tb.sv
-@@ -1396,10 +1396,10 @@
+@@ -1494,10 +1494,10 @@
      if (set_run) ring_write(ADDRESS_CONTROL, 32'd1);
    endtask
  
@@ -34,7 +34,7 @@
      for (int left = pending; left > 0; left -= 255) doorbell_queue.push_back(make_doorbell(c, left > 255 ? 255 : left));
      if (window > 1) begin
        max_cmdsn = model.cmdsn[c] + 32'(window - 1);
-@@ -1574,6 +1574,102 @@
+@@ -1672,6 +1672,102 @@
      $display("FIGURE check_latency_max %0d", check_latency_max);
    endtask
  
@@ -137,7 +137,7 @@
    // dispatch and responses on ascending connections in phase
    task automatic test_phase();
      longint start;
-@@ -1959,7 +2055,7 @@
+@@ -2057,7 +2153,7 @@
      for (int step = 0; step < 2; step++) begin
        for (int c = 0; c < CONNECTIONS; c++) begin
          if ((step == 1) == (last == 1)) doorbell_queue.push_back(make_doorbell(c, 1));
@@ -146,7 +146,7 @@
          if ((step == 1) == (last == 3)) begin
            response_queue.push_back(make_response(c, 1'b0, 1'b0, 32'hFFFF_FFFF, model.cmdsn[c], model.cmdsn[c], 32'd0));
          end
-@@ -2693,7 +2789,7 @@
+@@ -2874,7 +2970,7 @@
  
      $display("bank: flags follow the word");
      c = 506;
@@ -155,7 +155,7 @@
      wait_inputs_taken();
      wait_edges(50);
      expect_fetches(c, 0, 0, "nothing pending");
-@@ -2932,7 +3028,10 @@
+@@ -3277,7 +3373,10 @@
    task automatic run_test();
      case (test_name)
        "workload": test_workload();

@@ -1,6 +1,6 @@
 --- a/tb/scheduler_model.sv
 +++ b/tb/scheduler_model.sv
-@@ -41,6 +41,7 @@
+@@ -45,6 +45,7 @@
    localparam int ERROR_RING = 2;
    localparam int ERROR_OVERFLOW = 3;
    localparam int ERROR_DROPPED = 4;
@@ -8,7 +8,7 @@
  
    // task completion outcomes
    localparam logic [3:0] OUTCOME_OK = 4'd0;
-@@ -350,6 +351,12 @@
+@@ -364,6 +365,12 @@
        return sum > COUNT_MAX;
      endfunction
  
@@ -23,7 +23,7 @@
        int c;
 --- a/tb/iser_sched_tb.sv
 +++ b/tb/iser_sched_tb.sv
-@@ -764,7 +764,7 @@
+@@ -857,7 +857,7 @@
          if (latency > check_latency_max) check_latency_max = latency;
          if (latency != CHECK_LATENCY) fail($sformatf("verdict latency %0d", latency));
          if (verdict_data[0] !== 1'b1) begin
@@ -32,7 +32,7 @@
          end
          verdict_log[head.number] = verdict_data;
          judge_verdict(head.check, head.accepted, verdict_data);
-@@ -2052,6 +2052,7 @@
+@@ -2150,6 +2150,7 @@
          if (value < rejects_seen || value > rejects_seen + 32'(issued)) begin
            fail($sformatf("reject counter went from %0d to %0d over %0d rejected checks raced by core resets", rejects_seen, value, issued));
          end
@@ -40,7 +40,7 @@
          rejects_seen = value;
          model.rejects = int'(value);
          issued = 0;
-@@ -2234,6 +2235,331 @@
+@@ -2332,6 +2333,331 @@
      expect_error_status("after the checks");
    endtask
  
@@ -372,7 +372,7 @@
    // random traffic with collisions, back-pressure, wrap and errors
    task automatic test_random();
      int          c;
-@@ -2940,7 +3266,10 @@
+@@ -3285,7 +3611,10 @@
        "ring": test_ring();
        "random": test_random();
        "errors": test_errors();

@@ -32,6 +32,18 @@ module iser_sched_tb;
   localparam int PICK_ROUNDS = 12;
   localparam int PICK_JUDGED_MIN = 1200;
 
+  // Class turns and pick waits in the busy-tile cases. Once the opening items have passed the bank's
+  // lanes, a dispatched connection is offered again within FLAG_SETTLE edges of its descriptor (D
+  // operation, flag write and the tile's search), so its wait is counted from then on.
+  localparam int FLAG_SETTLE = 16;
+
+  // The one-tile set opens before all of its class 1 connections are offered, so each class may
+  // get up to ALTERNATION_SLACK picks fewer than half.
+  localparam int ALTERNATION_SLACK = 4;
+
+  // connection of the modulo cases, named below CONNECTIONS and at N + CONNECTIONS
+  localparam int MODULO_CONNECTION = 'h1D0;
+
   // traffic shapes
   localparam int HOST_IN_ORDER = 0;
   localparam int HOST_ANY_ORDER = 1;
@@ -114,6 +126,10 @@ module iser_sched_tb;
   longint       watchdog_override = 0;
   bit           trace_all = 1'b0;
 
+  // share of port items that name N + CONNECTIONS, drawn from a source of their own
+  int           alias_percent = 0;
+  random_source alias_random;
+
   function automatic void fail(string message);
     error_count++;
     if (error_count == 1) first_error = message;
@@ -181,8 +197,10 @@ module iser_sched_tb;
   bit           wreq_second = 1'b0;
   logic [511:0] wreq_header;
   longint       wreq_first_valid = -1;
+  longint       wreq_header_edge = -1;
   int           work_requests = 0;
   int           completions_seen = 0;
+  logic [127:0] last_completion = '0;
   bit           fetch_shown = 1'b0;
   logic         held_fetch_valid = 1'b0;
   logic [512:0] held_fetch_data;
@@ -260,6 +278,18 @@ module iser_sched_tb;
   longint       fetch_ready_edges = 0;
   int           peak_bank_eligible = 1;
 
+  // class turns and waits in picks, judged in the busy-tile cases
+  bit           turn_judge_on = 1'b0;
+  longint       turn_judge_from = 0;
+  int           turn_last_class = -1;
+  int           turn_picks [2];
+  longint       eligible_edge [CONNECTIONS];
+  int           class_picks_waited [CONNECTIONS];
+  int           pick_wait_bound [CONNECTIONS];
+  int           pick_wait_max = 0;
+  int           pick_wait_max_bound = 0;
+  bit           pick_wait_reported [CONNECTIONS];
+
   // measurement
   bit           window_active = 1'b0;
   longint       window_start = 0;
@@ -310,13 +340,21 @@ module iser_sched_tb;
     return order.pop_front();
   endfunction
 
+  // connection as the port names it
+  function automatic logic [10:0] port_connection(int c);
+    if (alias_percent > 0 && c + CONNECTIONS < PORT_CONNECTIONS && alias_random.chance(alias_percent)) begin
+      return 11'(c + CONNECTIONS);
+    end
+    return 11'(c);
+  endfunction
+
   // beat builders
   function automatic logic [511:0] make_descriptor(int c);
     logic [511:0] data;
     logic [31:0]  word;
     int           rights;
     data = '0;
-    data[10:0] = 11'(c);
+    data[10:0] = port_connection(c);
     rights = 1 + random.below(3);
     data[12] = rights[0];
     data[13] = rights[1];
@@ -341,15 +379,15 @@ module iser_sched_tb;
                                                  logic [31:0] stag);
     logic [255:0] data;
     data = '0;
-    data[10:0] = 11'(c);
+    data[10:0] = port_connection(c);
     data[11] = retire;
     data[12] = invalidate;
     data[23:16] = 8'h00;
     if (!random.chance(80)) data[23:16] = 8'(random.below(256));
     data[31:24] = random.chance(90) ? 8'h00 : 8'h01;
     data[63:32] = itt;
-    stat_sn[c] = stat_sn[c] + 32'd1;
-    data[95:64] = stat_sn[c];
+    stat_sn[c % CONNECTIONS] = stat_sn[c % CONNECTIONS] + 32'd1;
+    data[95:64] = stat_sn[c % CONNECTIONS];
     data[127:96] = exp_cmdsn;
     data[159:128] = max_cmdsn;
     data[191:160] = stag;
@@ -371,7 +409,7 @@ module iser_sched_tb;
   function automatic logic [63:0] make_send(int c, int slots);
     logic [63:0] data;
     data = '0;
-    data[10:0] = 11'(c);
+    data[10:0] = port_connection(c);
     data[23:16] = 8'(slots);
     return data;
   endfunction
@@ -379,7 +417,7 @@ module iser_sched_tb;
   function automatic logic [31:0] make_doorbell(int c, int count);
     logic [31:0] data;
     data = '0;
-    data[10:0] = 11'(c);
+    data[10:0] = port_connection(c);
     data[23:16] = 8'(count);
     return data;
   endfunction
@@ -391,7 +429,7 @@ module iser_sched_tb;
     data[31:0] = stag;
     data[79:32] = address;
     data[111:80] = length;
-    data[122:112] = 11'(c);
+    data[122:112] = port_connection(c);
     data[127] = write_access;
     return data;
   endfunction
@@ -562,7 +600,12 @@ module iser_sched_tb;
   function automatic void refresh_eligibility(int c);
     model.note_state(c, cycle);
     if (model.eligible(c)) begin
-      if (eligible_since[c] < 0) eligible_since[c] = fetch_ready_edges;
+      if (eligible_since[c] < 0) begin
+        eligible_since[c] = fetch_ready_edges;
+        eligible_edge[c] = cycle;
+        class_picks_waited[c] = 0;
+        pick_wait_reported[c] = 1'b0;
+      end
     end else begin
       eligible_since[c] = -1;
     end
@@ -658,6 +701,48 @@ module iser_sched_tb;
     end
   endfunction
 
+  // A pick must take the other class than the last pick whenever a tile offers that class, with a
+  // connection eligible for FLAG_SETTLE edges and no grant of that class within PICK_RECOMPUTE.
+  // Every connection with a wait bound must be picked within that many picks of its class, its own
+  // pick included.
+  function automatic void judge_turn(int c);
+    int tile;
+    int class_index;
+    tile = c % BANKS;
+    class_index = int'(model.class_bit[c]);
+    if (turn_last_class == class_index && cycle >= turn_judge_from) begin
+      for (int other = 0; other < CONNECTIONS; other++) begin
+        int other_tile;
+        other_tile = other % BANKS;
+        if (model.class_bit[other] != class_index[0] && model.eligible(other) && !model.changing[other] &&
+            cycle - model.changed_edge[other] >= FLAG_SETTLE &&
+            cycle - model.granted_edge[other_tile][1 - class_index] > PICK_RECOMPUTE) begin
+          fail($sformatf("class %0d picked twice running (connection %0d, tile %0d) while connection %0d of class %0d in tile %0d has been eligible for %0d edges",
+                         class_index, c, tile, other, 1 - class_index, other_tile, cycle - model.changed_edge[other]));
+          break;
+        end
+      end
+    end
+    turn_last_class = class_index;
+    turn_picks[class_index]++;
+
+    for (int other = 0; other < CONNECTIONS; other++) begin
+      if (pick_wait_bound[other] > 0 && eligible_since[other] >= 0 && model.class_bit[other] == class_index[0] &&
+          cycle >= turn_judge_from && cycle >= eligible_edge[other] + FLAG_SETTLE) begin
+        class_picks_waited[other]++;
+        if (class_picks_waited[other] > pick_wait_max) begin
+          pick_wait_max = class_picks_waited[other];
+          pick_wait_max_bound = pick_wait_bound[other];
+        end
+        if (class_picks_waited[other] > pick_wait_bound[other] && !pick_wait_reported[other]) begin
+          fail($sformatf("connection %0d (class %0d, tile %0d) eligible for %0d picks of its class without a pick (bound %0d)",
+                         other, model.class_bit[other], other % BANKS, class_picks_waited[other], pick_wait_bound[other]));
+          pick_wait_reported[other] = 1'b1;
+        end
+      end
+    end
+  endfunction
+
   // outputs
   function automatic void observe_outputs();
     bit           new_pick;
@@ -677,7 +762,9 @@ module iser_sched_tb;
 
     // judge a new pick in the edge where its fetch request appears
     if (new_pick) begin
-      message = model.judge_pick(int'(fetch_data[10:0]) % CONNECTIONS, cycle);
+      c = int'(fetch_data[10:0]) % CONNECTIONS;
+      if (turn_judge_on) judge_turn(c);
+      message = model.judge_pick(c, cycle);
       if (message != "") fail(message);
     end
 
@@ -686,6 +773,10 @@ module iser_sched_tb;
       fetch_t fetch;
       c = int'(fetch_data[10:0]);
       if (fetch_data[31:11] !== 21'd0) fail($sformatf("fetch request %h has bits above the connection", fetch_data));
+      if (c >= CONNECTIONS) begin
+        fail($sformatf("fetch request names connection %0d, at or above %0d", c, CONNECTIONS));
+        c = c % CONNECTIONS;
+      end
       if (cycle - last_fetch_edge < 2) fail("two fetch requests in adjacent cycles");
       last_fetch_edge = cycle;
       if (!model.eligible(c)) begin
@@ -710,6 +801,7 @@ module iser_sched_tb;
         if (wreq_tlast !== 1'b0) fail("work request beat 0 has tlast set");
         if (trace_all) $display("trace clk %0d: work request beat 0", cycle);
         wreq_header = wreq_tdata;
+        wreq_header_edge = cycle;
         wreq_second = 1'b1;
       end else begin
         if (wreq_tlast !== 1'b1) fail("work request beat 1 has tlast clear");
@@ -746,6 +838,7 @@ module iser_sched_tb;
     if (task_cpl_tvalid === 1'b1 && task_cpl_tready === 1'b1) begin
       if (task_cpl_tlast !== 1'b1) fail("task completion without tlast");
       if (trace_all) $display("trace clk %0d: task completion %h", cycle, task_cpl_tdata);
+      last_completion = task_cpl_tdata;
       if (model.task_completion(task_cpl_tdata, cycle) < 0) begin
         fail($sformatf("unexpected task completion %h (%0d expected)", task_cpl_tdata, model.completions.size()));
       end
@@ -780,7 +873,7 @@ module iser_sched_tb;
     int c;
     if (doorbell_valid && doorbell_ready === 1'b1) begin
       if (!model.run && !run_changing) fail("doorbell accepted while RUN is 0");
-      c = int'(doorbell_data[10:0]);
+      c = int'(doorbell_data[10:0]) % CONNECTIONS;
       if (trace_all) $display("trace clk %0d: doorbell %h", cycle, doorbell_data);
       void'(model.doorbell(doorbell_data));
       refresh_eligibility(c);
@@ -788,7 +881,7 @@ module iser_sched_tb;
       doorbell_accept_edge = cycle;
     end
     if (desc_tvalid && desc_tready === 1'b1) begin
-      c = int'(desc_tdata[10:0]);
+      c = int'(desc_tdata[10:0]) % CONNECTIONS;
       if (c == trace_connection || trace_all) $display("trace clk %0d: descriptor of %0d taken, in flight %0d run %0d", cycle, c,
                                           model.in_flight[c], model.run);
       if (model.run && cycle - descriptor_accept_edge < 2) fail("two descriptors taken in adjacent cycles while RUN is 1");
@@ -803,7 +896,7 @@ module iser_sched_tb;
       descriptors_taken++;
     end
     if (rsp_tvalid && rsp_tready === 1'b1) begin
-      c = int'(rsp_tdata[10:0]);
+      c = int'(rsp_tdata[10:0]) % CONNECTIONS;
       if (trace_all) $display("trace clk %0d: response %h", cycle, rsp_tdata);
       model.response(rsp_tdata, cycle);
       refresh_eligibility(c);
@@ -813,7 +906,7 @@ module iser_sched_tb;
       if (window_active) window_responses++;
     end
     if (send_cpl_valid && send_cpl_ready === 1'b1) begin
-      c = int'(send_cpl_data[10:0]);
+      c = int'(send_cpl_data[10:0]) % CONNECTIONS;
       if (trace_all) $display("trace clk %0d: send completion %h", cycle, send_cpl_data);
       model.send_completion(send_cpl_data);
       refresh_eligibility(c);
@@ -1049,7 +1142,12 @@ module iser_sched_tb;
     for (int i = 0; i < 22; i++) rx_in[32*i +: 32] <= random.next();
 
     if (cycle >= (watchdog_override > 0 ? watchdog_override : watchdog_edges)) begin
-      $display("BENCH FAIL: watchdog after %0d clk cycles in test %s", cycle, test_name);
+      if (error_count > 0) begin
+        $display("BENCH FAIL: watchdog after %0d clk cycles in test %s, %0d errors, first: %s", cycle, test_name,
+                 error_count, first_error);
+      end else begin
+        $display("BENCH FAIL: watchdog after %0d clk cycles in test %s", cycle, test_name);
+      end
       $finish;
     end
   end
@@ -2245,6 +2343,7 @@ module iser_sched_tb;
     watchdog_edges = 20000;
     $display("random: reset and RUN");
     start_block(1'b1);
+    alias_percent = 25;
 
     $display("random: 96 connections, half of them in bank 3");
     clear_active();
@@ -2491,6 +2590,15 @@ module iser_sched_tb;
     drain("after every completion context");
     expect_error_status("after every completion context");
 
+    $display("errors: connection numbers modulo %0d", CONNECTIONS);
+    ring_write(ADDRESS_ATTRIBUTE + 20'(MODULO_CONNECTION), {8'd0, 24'(random.next())});
+    open_connection(MODULO_CONNECTION, 50, 0, 1000);
+    wait_inputs_taken();
+    modulo_task(MODULO_CONNECTION + CONNECTIONS, MODULO_CONNECTION);
+    modulo_task(MODULO_CONNECTION, MODULO_CONNECTION + CONNECTIONS);
+    drain("after the modulo cases");
+    expect_error_status("after the modulo cases");
+
     $display("errors: last bits cleared on input beats");
     tlast_zero_percent = 100;
     flow_one(28, "with tlast clear");
@@ -2500,6 +2608,79 @@ module iser_sched_tb;
     drain("after the error cases");
     expect_error_status("at the end");
     expect_rejects("at the end");
+  endtask
+
+  // One task of MODULO_CONNECTION whose descriptor names it as descriptor_name and whose check and
+  // retire name it as port_name. The check is taken 3 edges after work request beat 0.
+  task automatic modulo_task(int descriptor_name, int port_name);
+    logic [511:0] data;
+    logic [31:0]  stag;
+    logic [10:0]  tag;
+    logic [15:0]  verdict;
+    logic [15:0]  expected;
+    int           previous;
+    int           waited;
+    string        name;
+    name = $sformatf("descriptor naming %0d, check and retire naming %0d", descriptor_name, port_name);
+    $display("errors: %s", name);
+    host_hold = 1'b1;
+    doorbell_queue.push_back(make_doorbell(MODULO_CONNECTION, 1));
+    waited = 0;
+    while (host_fetches.size() == 0 && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (host_fetches.size() == 0) begin
+      fail($sformatf("%s: no fetch", name));
+      host_hold = 1'b0;
+      return;
+    end
+    void'(host_fetches.pop_front());
+
+    // read and write allowed, base 0x10000, length 1000
+    data = make_descriptor(MODULO_CONNECTION);
+    data[10:0] = 11'(descriptor_name);
+    data[13:12] = 2'b11;
+    data[63:32] = 32'd1000;
+    data[111:64] = 48'h0_0001_0000;
+    descriptor_queue.push_back(data);
+    previous = work_requests;
+    waited = 0;
+    while (!wreq_second && work_requests == previous && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!wreq_second) begin
+      fail($sformatf("%s: no work request beat 0", name));
+      host_hold = 1'b0;
+      return;
+    end
+    stag = big_endian_word(wreq_header, 8);
+    tag = stag[18:8];
+    $display("errors: work request with STag %h at clk %0d", stag, wreq_header_edge);
+
+    // check taken 3 edges after beat 0
+    wait_edges(1);
+    expected = {1'b0, tag, REASON_ACCEPT, 1'b1};
+    check_and_wait(make_check(stag, 48'h0_0001_0000, 32'd10, port_name, 1'b1), verdict);
+    $display("errors: check taken at clk %0d, verdict %h", check_accept_edge, verdict);
+    if (check_accept_edge - wreq_header_edge != 3) fail($sformatf("%s: check taken %0d edges after beat 0", name, check_accept_edge - wreq_header_edge));
+    if (verdict !== expected) fail($sformatf("%s: verdict %h, expected %h", name, verdict, expected));
+
+    // retire, outcome 0 with the connection as received, then the tag is free
+    previous = completions_seen;
+    response_queue.push_back(make_response(port_name, 1'b1, 1'b0, {21'd0, tag}, model.cmdsn[MODULO_CONNECTION],
+                                           model.cmdsn[MODULO_CONNECTION] + 32'd999, stag));
+    wait_completions(previous + 1, name);
+    if (completions_seen > previous) begin
+      if (last_completion[47:44] !== OUTCOME_OK) fail($sformatf("%s: completion outcome %0d, expected 0", name, last_completion[47:44]));
+      if (last_completion[42:32] !== 11'(port_name)) fail($sformatf("%s: completion names connection %0d", name, last_completion[42:32]));
+    end
+    wait_edges(RETIRE_RACE_AFTER + 8);
+    expected = {1'b0, tag, REASON_NOT_VALID, 1'b0};
+    check_and_wait(make_check(stag, 48'h0_0001_0000, 32'd10, port_name, 1'b1), verdict);
+    if (verdict !== expected) fail($sformatf("%s: verdict %h after the retire, expected %h", name, verdict, expected));
+    host_hold = 1'b0;
   endtask
 
   // window fields of an idle connection, written over the ring
@@ -2769,6 +2950,170 @@ module iser_sched_tb;
     start_block(1'b1);
     pick_rounds();
     expect_error_status("after the pick rounds");
+
+    // The rounds leave class 1 in many state words, so the busy-tile cases start from a fourth reset.
+    $display("bank: reset for the busy-tile cases");
+    start_block(1'b1);
+    busy_tile();
+    busy_tiles();
+    expect_error_status("after the busy-tile cases");
+  endtask
+
+  // Nine connections of one tile, five of class 0 and four of class 1, each with commands, slots and
+  // window to spare and its descriptor back within 3 cycles. The picks must alternate the classes
+  // until class 1 runs out of commands, and each connection waits at most as many picks of its class
+  // as its class has connections.
+  task automatic busy_tile();
+    int words [9] = '{3, 11, 19, 30, 41, 57, 70, 88, 101};
+    bit classes [9] = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1};
+    int commands;
+    int tile;
+    int c;
+    int previous;
+    int waited;
+    int class_one;
+    longint start;
+    commands = 12;
+    tile = 5 % BANKS;
+    $display("bank: nine connections in tile %0d, five of class 0 and four of class 1", tile);
+    class_one = 0;
+    for (int i = 0; i < 9; i++) begin
+      c = words[i] * BANKS + tile;
+      pick_wait_bound[c] = classes[i] ? 4 : 5;
+      if (classes[i]) begin
+        ring_write(ADDRESS_ATTRIBUTE + 20'(c), {7'd0, 1'b1, 24'(c)});
+        class_one += commands;
+      end
+    end
+    host_hold = 1'b0;
+    host_order = HOST_IN_ORDER;
+    host_delay_min = 1;
+    host_delay_max = 3;
+    fetch_ready_percent = 100;
+    turn_last_class = -1;
+    turn_picks[0] = 0;
+    turn_picks[1] = 0;
+    pick_wait_max = 0;
+    pick_wait_max_bound = 0;
+    turn_judge_on = 1'b1;
+    turn_judge_from = NEVER;
+    previous = fetch_total;
+    start = cycle;
+    for (int i = 0; i < 9; i++) open_connection(words[i] * BANKS + tile, commands, commands, commands);
+
+    // judge the class turns once the opening items have passed the bank's lanes
+    wait_inputs_taken();
+    turn_judge_from = cycle + PICK_SETTLE;
+
+    // count the picks of each class until class 1 could have had all of its own
+    waited = 0;
+    while (fetch_total - previous < 2 * class_one && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+    end
+    $display("bank: %0d picks in %0d cycles, class 0 got %0d and class 1 got %0d", fetch_total - previous, cycle - start,
+             turn_picks[0], turn_picks[1]);
+    if (turn_picks[0] < class_one - ALTERNATION_SLACK || turn_picks[1] < class_one - ALTERNATION_SLACK) begin
+      fail($sformatf("one tile with both classes: class 0 got %0d picks and class 1 got %0d of the first %0d",
+                     turn_picks[0], turn_picks[1], fetch_total - previous));
+    end
+    while (fetch_total - previous < 9 * commands && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (fetch_total - previous != 9 * commands) fail($sformatf("one tile: %0d fetches for %0d commands", fetch_total - previous, 9 * commands));
+    $display("bank: longest wait %0d picks of its class (bound %0d)", pick_wait_max, pick_wait_max_bound);
+    drain("after the busy tile");
+    turn_judge_on = 1'b0;
+    for (int i = 0; i < 9; i++) pick_wait_bound[words[i] * BANKS + tile] = 0;
+  endtask
+
+  // Tiles that hold both classes in uneven mixes. Every eligible connection must be picked within
+  // its bound, and the classes must take turns.
+  task automatic busy_tiles();
+    int zeros [8] = '{5, 1, 2, 3, 0, 1, 4, 0};
+    int ones [8] = '{1, 4, 2, 0, 2, 1, 1, 0};
+    $display("bank: both classes over eight tiles in uneven mixes");
+    busy_set(zeros, ones, 8, 8, 2, 9);
+
+    // Class 1 lives in tile 0 alone and keeps it busy, while class 0 is in every tile.
+    zeros = '{3, 2, 2, 2, 2, 2, 2, 2};
+    ones = '{4, 0, 0, 0, 0, 0, 0, 0};
+    $display("bank: class 1 in one tile, class 0 in every tile");
+    busy_set(zeros, ones, 12, 40, 60, 11);
+  endtask
+
+  // One set of busy connections: zeros[t] of class 0 and ones[t] of class 1 in tile t, at words
+  // first_word + t + word_step * k. A connection of class X in tile T waits at most
+  // (connections of class X in T) x (tiles with class X) picks of class X.
+  task automatic busy_set(int zeros [8], int ones [8], int commands_zero, int commands_one, int first_word, int word_step);
+    int members [$];
+    int tiles [2];
+    int counts [8][2];
+    int left [2];
+    int class_index;
+    int total;
+    int previous;
+    int waited;
+    int c;
+    longint start;
+    tiles[0] = 0;
+    tiles[1] = 0;
+    total = 0;
+    for (int t = 0; t < 8 && t < BANKS; t++) begin
+      counts[t][0] = zeros[t];
+      counts[t][1] = ones[t];
+      if (zeros[t] > 0) tiles[0]++;
+      if (ones[t] > 0) tiles[1]++;
+    end
+
+    // alternate the classes over the words of each tile
+    for (int t = 0; t < 8 && t < BANKS; t++) begin
+      left[0] = zeros[t];
+      left[1] = ones[t];
+      for (int k = 0; k < zeros[t] + ones[t]; k++) begin
+        c = (first_word + t + word_step * k) * BANKS + t;
+        class_index = (k % 2 == 1 && left[1] > 0) || left[0] == 0 ? 1 : 0;
+        left[class_index]--;
+        members.push_back(c);
+        if (class_index == 1) ring_write(ADDRESS_ATTRIBUTE + 20'(c), {7'd0, 1'b1, 24'(c)});
+        pick_wait_bound[c] = counts[t][class_index] * tiles[class_index];
+        total += class_index == 1 ? commands_one : commands_zero;
+      end
+    end
+
+    host_hold = 1'b0;
+    host_order = HOST_IN_ORDER;
+    host_delay_min = 1;
+    host_delay_max = 3;
+    fetch_ready_percent = 100;
+    turn_last_class = -1;
+    turn_picks[0] = 0;
+    turn_picks[1] = 0;
+    pick_wait_max = 0;
+    pick_wait_max_bound = 0;
+    turn_judge_on = 1'b1;
+    turn_judge_from = NEVER;
+    previous = fetch_total;
+    start = cycle;
+    foreach (members[i]) begin
+      c = members[i];
+      if (model.class_bit[c]) open_connection(c, commands_one, commands_one, commands_one);
+      else open_connection(c, commands_zero, commands_zero, commands_zero);
+    end
+    wait_inputs_taken();
+    turn_judge_from = cycle + PICK_SETTLE;
+    waited = 0;
+    while (fetch_total - previous < total && waited < 6000) begin
+      @(negedge clk);
+      waited++;
+    end
+    $display("bank: %0d picks in %0d cycles (class 0 %0d, class 1 %0d), longest wait %0d picks of its class (bound %0d)",
+             fetch_total - previous, cycle - start, turn_picks[0], turn_picks[1], pick_wait_max, pick_wait_max_bound);
+    if (fetch_total - previous != total) fail($sformatf("busy tiles: %0d fetches for %0d commands", fetch_total - previous, total));
+    drain("after the busy tiles");
+    turn_judge_on = 1'b0;
+    foreach (members[i]) pick_wait_bound[members[i]] = 0;
   endtask
 
   // R, C and H operations that change nothing, all into one bank at a time
@@ -2956,11 +3301,16 @@ module iser_sched_tb;
     if (!$value$plusargs("watchdog=%d", watchdog_override)) watchdog_override = 0;
     trace_all = $test$plusargs("trace_all");
     random = new(seed + 1000 * test_name.len() + int'(test_name[0]));
+    alias_random = new(seed + 7919);
     model = new();
     ring_phase_ns = 0.1 + 9.8 * real'(random.below(1000)) / 1000.0;
     for (int c = 0; c < CONNECTIONS; c++) begin
       fetch_count[c] = 0;
       eligible_since[c] = -1;
+      eligible_edge[c] = 0;
+      class_picks_waited[c] = 0;
+      pick_wait_bound[c] = 0;
+      pick_wait_reported[c] = 1'b0;
       stat_sn[c] = random.next();
     end
     for (int i = 0; i < 4; i++) rx_history[i] = '0;

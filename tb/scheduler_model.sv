@@ -15,14 +15,18 @@ package scheduler_model;
   localparam int CHECK_LATENCY = 5;
   localparam int RX_LATENCY = 2;
   localparam int RING_FORWARD_LATENCY = 1;
-  localparam int RETIRE_RACE = 32;
   localparam int STALE_WINDOW = 40;
 
+  // A check accepted up to RETIRE_RACE_AFTER edges after the response that retires its task may
+  // still find the task valid. The retire read can wait behind five queued accesses in its buffer
+  // bank, each taking 10 slots while checks go in.
+  localparam int RETIRE_RACE_AFTER = 61;
+
   // Pick order. A connection whose flags changed within PICK_SETTLE edges may or may not be seen by
-  // a pick, and a tile granted within PICK_RECOMPUTE edges may be passed over while its winners are
-  // recomputed.
+  // a pick. A tile withdraws the offer of the class it was granted for PICK_RECOMPUTE edges after
+  // the grant, so that class of that tile is never picked and may be passed over meanwhile.
   localparam int PICK_SETTLE = 64;
-  localparam int PICK_RECOMPUTE = 4;
+  localparam int PICK_RECOMPUTE = 3;
 
   // ring framing and register map
   localparam logic [3:0]  RING_NODE = 4'h5;
@@ -124,6 +128,11 @@ package scheduler_model;
     return difference[31];
   endfunction
 
+  // ports name a connection modulo CONNECTIONS
+  function automatic bit same_connection(logic [10:0] a, logic [10:0] b);
+    return int'(a) % CONNECTIONS == int'(b) % CONNECTIONS;
+  endfunction
+
   function automatic logic [31:0] stag_of(logic [10:0] tag, logic [7:0] key);
     return {13'd0, tag, key};
   endfunction
@@ -149,7 +158,7 @@ package scheduler_model;
       reason = REASON_NOT_VALID;
     end else if (stag[7:0] != state.entry.key) begin
       reason = REASON_KEY;
-    end else if (check[122:112] != state.entry.connection) begin
+    end else if (!same_connection(check[122:112], state.entry.connection)) begin
       reason = REASON_CONNECTION;
     end else if (check[127] ? !state.entry.write_allowed : !state.entry.read_allowed) begin
       reason = REASON_RIGHT;
@@ -267,7 +276,9 @@ package scheduler_model;
     int          tile_pointer [BANKS][2];
     int          class_pointer [2];
     int          last_class;
-    longint      granted_edge [BANKS];
+    int          last_tile;
+    longint      last_pick_edge;
+    longint      granted_edge [BANKS][2];
     bit          seen_eligible [CONNECTIONS];
     bit          seen_class [CONNECTIONS];
     longint      changed_edge [CONNECTIONS];
@@ -320,7 +331,10 @@ package scheduler_model;
       stale_entries.delete();
       live_tags = 0;
       forget_pointers();
-      for (int b = 0; b < BANKS; b++) granted_edge[b] = -NEVER;
+      for (int b = 0; b < BANKS; b++) begin
+        granted_edge[b][0] = -NEVER;
+        granted_edge[b][1] = -NEVER;
+      end
       for (int c = 0; c < CONNECTIONS; c++) begin
         seen_eligible[c] = 1'b0;
         seen_class[c] = 1'b0;
@@ -367,7 +381,7 @@ package scheduler_model;
     function task_entry_t entry_of(logic [511:0] data, logic [7:0] key);
       task_entry_t entry;
       entry.key = key;
-      entry.connection = data[10:0];
+      entry.connection = 11'(int'(data[10:0]) % CONNECTIONS);
       entry.base = data[111:64];
       entry.length = data[63:32];
       entry.read_allowed = data[12];
@@ -509,7 +523,7 @@ package scheduler_model;
         outcome = OUTCOME_NOT_ALLOCATED;
       end else begin
         stag = stag_of(tag, state.entry.key);
-        if (state.entry.connection != beat[10:0]) begin
+        if (!same_connection(state.entry.connection, beat[10:0])) begin
           outcome = OUTCOME_CONNECTION;
         end else if (beat[12] && beat[191:160] != stag) begin
           outcome = OUTCOME_STAG;
@@ -519,8 +533,8 @@ package scheduler_model;
       end
       if (outcome == OUTCOME_OK || outcome == OUTCOME_STAG) begin
         completion.epoch_id = state.id;
-        if (history[tag][history[tag].size() - 1].to_hi > now + RETIRE_RACE + 1) begin
-          history[tag][history[tag].size() - 1].to_hi = now + RETIRE_RACE + 1;
+        if (history[tag][history[tag].size() - 1].to_hi > now + RETIRE_RACE_AFTER + 1) begin
+          history[tag][history[tag].size() - 1].to_hi = now + RETIRE_RACE_AFTER + 1;
         end
         live_tags--;
         free_state.valid = 1'b0;
@@ -599,6 +613,8 @@ package scheduler_model;
       class_pointer[0] = -1;
       class_pointer[1] = -1;
       last_class = -1;
+      last_tile = -1;
+      last_pick_edge = -NEVER;
     endfunction
 
     // record when the eligibility or class of a connection last changed
@@ -651,13 +667,22 @@ package scheduler_model;
       word = c / BANKS;
       class_index = int'(class_bit[c]);
       picks++;
+      // A class change can move the granted connection into the other class's offer, which the tile
+      // then withdraws as well.
       if (changing[c] || now - class_changed_edge[c] < PICK_SETTLE) begin
         forget_pointers();
-        granted_edge[tile] = now;
+        granted_edge[tile][0] = now;
+        granted_edge[tile][1] = now;
         return "";
       end
       judged = 1'b1;
       message = "";
+
+      // the tile and class of the last pick, withdrawn for PICK_RECOMPUTE edges
+      if (tile == last_tile && class_index == last_class && now - last_pick_edge <= PICK_RECOMPUTE) begin
+        message = $sformatf("pick of connection %0d (class %0d) from tile %0d, %0d edges after that tile's pick of class %0d",
+                            c, class_index, tile, now - last_pick_edge, class_index);
+      end
 
       // next word of the class after the tile's last pick
       previous = tile_pointer[tile][class_index];
@@ -686,14 +711,14 @@ package scheduler_model;
           int offer;
           passed_tile = (previous + step) % BANKS;
           offer = tile_offer(passed_tile, class_index, now);
-          if (offer >= 0 && now - granted_edge[passed_tile] > PICK_RECOMPUTE) begin
+          if (offer >= 0 && now - granted_edge[passed_tile][class_index] > PICK_RECOMPUTE) begin
             message = $sformatf("pick of connection %0d (class %0d, tile %0d) passes over tile %0d with connection %0d, next after tile %0d",
                                 c, class_index, tile, passed_tile, offer, previous);
           end
         end
       end
 
-      // the other class, if it has a connection ready
+      // the other class, if a tile offers it
       if (last_class < 0) begin
         judged = 1'b0;
       end else if (message == "" && last_class == class_index) begin
@@ -701,7 +726,7 @@ package scheduler_model;
         for (int b = 0; b < BANKS && message == ""; b++) begin
           int offer;
           offer = tile_offer(b, other, now);
-          if (offer >= 0 && now - granted_edge[b] > PICK_RECOMPUTE) begin
+          if (offer >= 0 && now - granted_edge[b][other] > PICK_RECOMPUTE) begin
             message = $sformatf("class %0d picked twice running (connection %0d) while connection %0d of class %0d is ready",
                                 class_index, c, offer, other);
           end
@@ -711,7 +736,9 @@ package scheduler_model;
       tile_pointer[tile][class_index] = word;
       class_pointer[class_index] = tile;
       last_class = class_index;
-      granted_edge[tile] = now;
+      last_tile = tile;
+      last_pick_edge = now;
+      granted_edge[tile][class_index] = now;
       if (judged && message == "") picks_judged++;
       return message;
     endfunction
