@@ -155,7 +155,7 @@ reason = "one handshake cycle of the event crossing takes at most about 122 clk 
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_control.u_core_sync.stage"]
-modes = ["func"]
+modes = ["func", "shift"]
 stages = 3
 reason = "asynchronous core reset pin, synchronized on clk in assertion and release to give core_rst"
 
@@ -163,7 +163,7 @@ reason = "asynchronous core reset pin, synchronized on clk in assertion and rele
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_reset_control.u_ring_sync.stage"]
-modes = ["func"]
+modes = ["func", "shift"]
 stages = 2
 reason = "asynchronous ring reset pin, synchronized on ring_clk in assertion and release to give ring_rst"
 
@@ -230,9 +230,9 @@ reason = "fields that the interface specification defines as 0: descriptor bits 
 [[allow]]
 what = "unread_input"
 names = [
-    "doorbell_data[10]", "send_cpl_data[10]",
+    "doorbell_data[10]", "send_cpl_data[10]", "desc_tdata[10]", "check_data[122]",
 ]
-reason = "bit 10 of the connection number, 0 at CONNECTIONS = 1,024, which doorbells and send completions do not need to address a bank word"
+reason = "bit 10 of the connection number of doorbells, send completions, descriptors and checks, which the block takes modulo CONNECTIONS = 1,024 (a response keeps its bit 10 for the task completion)"
 
 [[allow]]
 what = "unread_input"
