@@ -2,17 +2,18 @@
 Integration notes
 =================
 
-``iser_sched`` is delivered as one flat hard block in ASAP7. It holds 121,706 placed standard
+``iser_sched`` is delivered as one flat hard block in ASAP7. It holds 122,266 placed standard
 cells and 28 SRAM macros in a die of 317.466 x 198.720 um, runs its core at 1.4 GHz on the fast
 part of the chip and at 1.25 GHz on the slow part, with the same layout, runs its register ring
 at 100 MHz, and takes one supply pair from its M9 straps. Stepping B is the same
 layout with two metal-only changes made from spare cells. The ports, beat layouts and registers
 are specified in ``interface.rst``.
 
-The figures below are measured on run Z, the base layout of release 1.2
-(``runs/speed_grade.rst``), at 714 ps, unless a figure names another run. ``README.rst`` gives the
-state of each release and lists what is open. Release 1.1 (commit fabcc7b, run T) passed the
-release bars on both revisions at 800 ps (run 9 of ``runs/signoff.rst``).
+The figures below are measured on layout AA, the base layout of release 1.3
+(``runs/release_1_3.rst``), at 714 ps, unless a figure names another layout. ``README.rst`` gives
+the state of each release and lists what is open. Release 1.2 (commit 1f0fcb7, layout Z) passed
+the release bars on both revisions at 714 ps (run 13 of ``runs/signoff.rst``), and release 1.1
+(commit fabcc7b, layout T) at 800 ps (run 9).
 
 Outline and pins
 ================
@@ -47,11 +48,12 @@ the receive bus is at y = 32.016 + 0.192 n um on both edges (three M6 tracks a b
 neighbours can reach it with straight M6 wires. The table was read from the PINS section of the
 routed DEF (``build/iser_sched/final/iser_sched.def``), with each pin taken to its nearest edge.
 
-Release 1.2 keeps every pin of release 1.1 in place: its floorplan places the north and south pins
-from ``flow/pin_placement.tcl``, written from release 1.1's layout, and its PINS section is the
-same. Release 1.1 itself had moved 1,554 of the 1,802 north and south pins against release 1.0,
-because the pin placer orders the pins of each region by the netlist. A chip wired to release
-1.0's pins must be wired again for release 1.1 or 1.2.
+Releases 1.2 and 1.3 keep every pin of release 1.1 in place. Their floorplans place the north and
+south pins from ``flow/pin_placement.tcl``, written from release 1.1's layout, and the PINS section
+of release 1.3's floorplan is the same as release 1.2's, byte for byte. Release 1.1 itself had
+moved 1,554 of the 1,802 north and south pins against release 1.0, because the pin placer orders
+the pins of each region by the netlist. A chip wired to release 1.0's pins must be wired again
+for release 1.1, 1.2 or 1.3.
 
 Clocks
 ======
@@ -70,19 +72,20 @@ when the block's registers do.
 ============  ======  ======  ========================  ========================
 Clock         Period  Corner  Mean over the flops (ps)  Port registers (ps)
 ============  ======  ======  ========================  ========================
-``clk``       714 ps  SS      399.7 (30,207 flops)      374.2 to 421.1 (2,849)
-``clk``       714 ps  FF      206.8                     191.6 to 219.0
-``ring_clk``  10 ns   SS      161.3 (327 flops)         159.9 to 162.5 (243)
-``ring_clk``  10 ns   FF      85.5                      84.6 to 86.5
+``clk``       714 ps  SS      416.4 (30,188 flops)      400.9 to 439.4 (2,848)
+``clk``       714 ps  FF      215.6                     205.6 to 228.7
+``ring_clk``  10 ns   SS      163.3 (329 flops)         161.3 to 164.2 (243)
+``ring_clk``  10 ns   FF      89.1                      87.8 to 89.7
 ============  ======  ======  ========================  ========================
 
-The figures come from ``make check-layout`` on run Z (``check_clock_tree``), which extracts the
-routed wires and takes the latest rising arrival at SS and the earliest at FF. The port registers
-of ``clk`` lie -25.5 to +21.4 ps from the mean at SS and -15.2 to +12.2 ps at FF. The 44 macro
-clock pins arrive 33.2 to 53.7 ps ahead of the mean at SS by design (specification, section
-Clocking), which needs no action from you. Release 1.1 (run T) had a mean of 407.8 ps on ``clk``
-and 102.1 ps on ``ring_clk`` at SS, and release 1.0 (run P) 393.7 and 169.4 ps, so a chip tree
-balanced for an earlier release must be balanced again.
+The figures come from ``make check-layout`` on layout AA (``check_clock_tree``), which extracts
+the routed wires and takes the latest rising arrival at SS and the earliest at FF. The port
+registers of ``clk`` lie -15.5 to +23.0 ps from the mean at SS and -10.0 to +13.1 ps at FF. The 44
+macro clock pins arrive 33.1 to 53.2 ps ahead of the mean at SS by design (specification, section
+Clocking), which needs no action from you. At SS, release 1.2 (layout Z) had a mean of 399.7 ps on
+``clk`` and 161.3 ps on ``ring_clk``, release 1.1 (layout T) 407.8 and 102.1 ps, and release 1.0
+(layout P) 393.7 and 169.4 ps, so a chip tree balanced for an earlier release must be balanced
+again.
 
 Resets
 ======
@@ -131,11 +134,12 @@ each net, each modelled as nine points on the M9 straps of its own net. VDD bump
 2.7 um north-east onto VSS straps. Your bumps must be at this pitch or closer, or a grid above M9
 must feed the straps as densely.
 
-The sign-off IR check on run Z (run 10 of ``runs/signoff.rst``) gave a static drop of 1.60% on
-VDD (11.2 mV) and 1.58% on VSS (11.0 mV) against the limit of 2%, at the 94.1 mW of the workload
-run at TT and 1.4 GHz (release 1.1: 1.31% and 1.34% at 88.1 mW and 1.25 GHz). The bumps are ideal
-sources in this figure. Your drop from the package to the bumps adds to it. If the chip holds 2%
-per rail overall, the chip's own share is at most 0.40% on VDD and 0.42% on VSS at 1.4 GHz.
+The sign-off IR check on layout AA gave a static drop of 1.54% on VDD (10.8 mV) and 1.47% on VSS
+(10.3 mV) against the limit of 2%, at the 94.9 mW of the workload run at TT and 1.4 GHz (release
+1.2 on layout Z: 1.60% and 1.58% at 94.1 mW; release 1.1: 1.31% and 1.34% at 88.1 mW and
+1.25 GHz). The bumps are ideal sources in this figure. Your drop from the package to the bumps
+adds to it. If the chip holds 2% per rail overall, the chip's own share is at most 0.46% on VDD
+and 0.53% on VSS at 1.4 GHz.
 
 Port budgets and timing views
 =============================
@@ -164,13 +168,16 @@ other scan chain ports are timed on ``clk``. ``scan_en`` has its budget against 
 Scan). In the functional mode it is held at 0 and is not timed.
 
 Since release 1.1 most data outputs are driven by the inverter behind their register, without a
-port buffer. On run Z, 655 of the 1,433 data outputs are, and they reach up to 231 ps of slew at
-SS into the 10 fF load (``verdict_*``; 190.6 ps on ``task_cpl_*``, 179.7 ps on ``wreq_*``), with
-their budgets met by 64 ps or more, and the ``rx_out`` pins, 152 of them behind an inverter, by
-7.3 ps or more, read on the ECO stage's extraction at 714 ps. Most data inputs meet a
-hold delay cell as their first cell. The constraints set no slew limit on the ports, so check the
-output slew against your receivers and keep the input wires short, as the 10 fF load and the
-BUFx4 driver assume.
+port buffer. On layout AA, 479 of the 582 outputs that switch, ``rx_out`` and ``scan_out`` aside,
+are driven this way (355 bits of ``wreq_tdata``, 100 of ``task_cpl_tdata``, all 17 of
+``verdict_*`` and 7 of ``ring_out_data``). They reach up to 192.4 ps of slew at SS into the 10 fF
+load (``task_cpl_tdata``; 180.0 ps on ``verdict_*``, 176.2 ps on ``wreq_tdata``) and meet their
+budgets by 102.7 ps or more. Of the ``rx_out`` pins, 204 are driven by an inverter, with up to
+151.0 ps of slew, and every ``rx_out`` pin meets its budget by 26.6 ps or more. These figures
+were read on the ECO stage's extraction at SS and 714 ps. The other 150 outputs are tied to a
+constant. Most data inputs meet a hold delay cell as their first cell. The constraints set no slew
+limit on the ports, so check the output slew against your receivers and keep the input wires
+short, as the 10 fF load and the BUFx4 driver assume.
 
 The Liberty views are timing models of the routed block at SS (0.63 V, 100 C), TT (0.7 V, 25 C)
 and FF (0.77 V, 0 C). Each corner is written in a session of its own from the routed database
@@ -219,26 +226,26 @@ The latest pins are those of task engine bank 0. The figures were read on layout
 on the ECO stage's extraction with the shift mode's constraints, one corner a session.
 
 ``make scan-shift`` writes the netlist of the final database and shifts a random pattern through
-the chains in the simulator with both clocks at 10 ns (``scripts/scan_shift_tb.sv``). On runs P
-and T it printed ``scan_shift: PASS, 16 chains shift 256 bits each``, with no mismatch on any chain. The
-cells have no delays in this simulation, and the shift timing rests on the static timing.
+the chains in the simulator with both clocks at 10 ns (``scripts/scan_shift_tb.sv``). On layout
+AA it printed ``scan_shift: PASS, 16 chains shift 256 bits each``, with no mismatch on any chain.
+The cells have no delays in this simulation, and the shift timing rests on the static timing.
 
 Receive pass-through
 ====================
 
 The 704-bit receive bus (640 data and 64 sideband bits) enters on the west edge at ``rx_in`` and
 leaves on the east edge at ``rx_out``, delayed by exactly two ``clk`` edges. The two stages have
-no reset and no enable, and the delay holds in both modes and during either reset. On runs P
-and T, ``check_rx_stages`` traced all 704 bits through two ungated ``clk`` registers with only buffers
+no reset and no enable, and the delay holds in both modes and during either reset. On layout AA,
+``check_rx_stages`` traced all 704 bits through two ungated ``clk`` registers with only buffers
 and inverters around them, the first stage at x = 0.2 to 33.4 um and the second at x = 218.5 to
 219.9 um.
 
 Spare cells
 ===========
 
-The layout holds 280 spare groups, placed after global placement on a grid of tiles with their
-gate inputs tied low (``flow/spares.tcl``). On run Z they take 436.8 um\ :sup:`2`, 2.25% of the
-other cell area, and no group is more than 13.5 um from the next (``check_spares``). A group is
+The layout holds 302 spare groups, placed after global placement on a grid of tiles with their
+gate inputs tied low (``flow/spares.tcl``). On layout AA they take 471.1 um\ :sup:`2`, 2.42% of
+the other cell area, and no group is more than 11.9 um from the next (``check_spares``). A group is
 named ``spare_<x>_<y>`` after its place in um and contains these RVT cells:
 
 * NAND2x1, NOR2x1, INVx1, XOR2x1, AOI22x1 and BUFx2
@@ -246,35 +253,36 @@ named ``spare_<x>_<y>`` after its place in um and contains these RVT cells:
 * two SDFHx1 scan flops on the nearest ungated clock leaf, in the chains, with D tied
 * a TIELOx1, whose net ties the gate inputs and can serve an ECO as a tie-low net
 
-On run Z one group beside the ring registers, ``spare_79_99``, has its flops on ``ring_clk``,
-since each spare flop hangs on the nearest ungated leaf of its clock. On run T of release 1.1
-three groups had (``spare_76_17``, ``spare_90_5`` and ``spare_90_17``), and on run P of release
-1.0 two (``spare_76_99`` and ``spare_76_110``).
+On layout AA two groups beside the ring registers, ``spare_76_93`` and ``spare_90_93``, have
+their flops on ``ring_clk``, since each spare flop hangs on the nearest ungated leaf of its clock.
+On layout Z of release 1.2 one group had (``spare_79_99``), on layout T of release 1.1 three
+(``spare_76_17``, ``spare_90_5`` and ``spare_90_17``), and on layout P of release 1.0 two
+(``spare_76_99`` and ``spare_76_110``).
 
 The ECO report of stepping B (``stepping_b.txt`` of the variant ``both``, made by
-``flow/stepping_b.tcl`` on run Z) lists what each change takes. Slot reserve takes no spare cell.
-It moves the ``slots[0]`` input of the final OR in each of the eight ``slot_check`` copies to the
-tie-low net of a nearby group (``spare_132_46``, ``spare_168_31``, ``spare_132_72``,
-``spare_181_72``, ``spare_132_99``, ``spare_181_99``, ``spare_132_139`` and ``spare_181_139``).
+``flow/stepping_b.tcl`` on layout AA) lists what each change takes. Slot reserve takes no spare
+cell. It moves the ``slots[0]`` input of the final OR in each of the eight ``slot_check`` copies to
+the tie-low net of a nearby group (``spare_134_38``, ``spare_163_27``, ``spare_134_71``,
+``spare_177_71``, ``spare_134_104``, ``spare_177_104``, ``spare_134_137`` and ``spare_177_137``).
 Sticky reject takes 9 gates and one flop, 10 cells against the limit of 30.
 
 =================  ============  ==================================================
 Group              Clock         Cells taken by sticky reject
 =================  ============  ==================================================
-``spare_79_99``    ``ring_clk``  ``flop0`` (``reject_sticky``), ``nand2``, ``nor2``,
+``spare_76_93``    ``ring_clk``  ``flop0`` (``reject_sticky``), ``nand2``, ``nor2``,
                                  ``aoi22``, ``inv``
-``spare_66_99``    ``clk``       ``nand2``, ``nor2``, ``inv``
-``spare_79_112``   ``clk``       ``inv``, ``nor2``
+``spare_76_104``   ``clk``       ``nand2``, ``nor2``, ``inv``
+``spare_76_115``   ``clk``       ``nor2``, ``inv``
 =================  ============  ==================================================
 
-On run T the same cells came from ``spare_90_17``, ``spare_90_5``, ``spare_90_29`` and
-``spare_76_17``, and on run P from ``spare_76_110``, ``spare_76_99``, ``spare_76_122`` and
-``spare_62_99``.
+On layout Z the same cells came from ``spare_79_99``, ``spare_66_99`` and ``spare_79_112``, on
+layout T from ``spare_90_17``, ``spare_90_5``, ``spare_90_29`` and ``spare_76_17``, and on layout P
+from ``spare_76_110``, ``spare_76_99``, ``spare_76_122`` and ``spare_62_99``.
 
-The other 277 groups are untouched, and so are the remaining cells of the three groups above. On
-run Z, 33 groups stand in the attribute column (x below 30.7 um), 112 in the dispatch column
-(x 30.7 to 123.1 um, the three partly used groups among them), 43 in the bank field, 18 in the
-band south of it and 17 in the band north, 12 in the gap column and 45 over the buffer table
+The other 299 groups are untouched, and so are the remaining cells of the three groups above. On
+layout AA, 29 groups stand in the attribute column (x below 30.7 um), 126 in the dispatch column
+(x 30.7 to 123.1 um, the three partly used groups among them), 48 in the bank field, 18 in the
+band south of it and 18 in the band north, 15 in the gap column and 48 over the buffer table
 (x above 222.6 um), counted by the places in their names.
 
 Hand-off views
@@ -286,49 +294,46 @@ Hand-off views
 back in fresh sessions, the LEF with each corner's Liberty as the one macro of an empty top, and
 the netlist with its SPEF under the SDC of each mode, and then check that every clocked output of
 the Liberty views is slowest at SS and fastest at FF (``scripts/check_view_corners.py``). Both sets
-read back on run P. The corner check, added after that read-back, passed on both sets of the
-fresh-clone build of commit 8a8b933, with 1,302 clocked outputs each (SS 627 to 956 ps, FF 303 to
-478 ps at the largest slew and load of the tables).
+of layout AA were written with the SDC at 714 ps and read back in the fresh clone of sign-off run
+14 (``runs/signoff.rst``).
 
 ===========================  ===============  ================================================
-Files                        View             Read back on run P
+Files                        View             Read back on layout AA
 ===========================  ===============  ================================================
 ``iser_sched.gds``           layout           not read back
 ``iser_sched.lef``           abstract         317.466 x 198.720 um, 3,212 signal pins
-``iser_sched_<corner>.lib``  SS, TT and FF    5,656 timing edges each, all LEF pins found
-``iser_sched.v``             netlist          124,930 instances, fill and taps left out
+``iser_sched_<corner>.lib``  SS, TT and FF    5,652 timing edges each, all LEF pins found
+``iser_sched.v``             netlist          122,294 instances, fill and taps left out
 ``iser_sched.spef``          wires            no loaded driver without parasitics
-``iser_sched.sdc``           functional mode  setup +58.0 ps and hold +10.1 ps at SS
-``iser_sched_shift.sdc``     shift mode       setup +429.7 ps and hold +10.1 ps at SS
+``iser_sched.sdc``           functional mode  setup +20.3 ps and hold -12.3 ps at SS
+``iser_sched_shift.sdc``     shift mode       setup +410.5 ps and hold -12.3 ps at SS
 ===========================  ===============  ================================================
 
-Release 1.1's views were written from layout T and read back in the fresh clone of its whole
-sign-off run (run 7 of ``runs/signoff.rst``) by ``make read-views`` and ``make read-views-b``:
-the LEF is 317.466 x 198.720 um with 3,212 signal pins, each Liberty view has 5,656 timing edges
-with every LEF pin found, the netlist holds 120,514 instances, no loaded driver is without
-parasitics, and ``check_view_corners`` passed on both sets. The GDS is not read back.
+``check_view_corners`` passed on both sets, with 1,302 clocked outputs each (clock to output 663.5
+to 926.1 ps at SS and 320.4 to 489.4 ps at FF, at the largest slew and load of the tables). The
+stepping B set read back the same, apart from 9 more nets (124,349 against 124,340) and a setup
+slack of +353.9 ps in the shift mode. The LEF has the same size and signal pins as those of
+releases 1.1 and 1.2, and each Liberty view has 5,652 timing edges, against 5,656 in release 1.2.
+The Liberty views are timed at 714 ps, and the same views serve the 1.25 GHz part, whose SDC only
+sets the longer period.
 
-Release 1.2's base views were written from layout Z with the SDC at 714 ps and read back by
-``make views read-views``: the LEF is 317.466 x 198.720 um with 3,212 signal pins, each Liberty
-view has 5,656 timing edges with every LEF pin found, the netlist holds 121,734 instances, no
-loaded driver is without parasitics, and ``check_view_corners`` passed on 1,302 clocked outputs
-(clock to output 660 to 918 ps at SS, 316 to 475 ps at FF). The Liberty views are timed at 714 ps,
-and the same views serve the 1.25 GHz part, whose SDC only sets the longer period. The stepping B
-set of release 1.2 read back the same in the fresh clone of sign-off run 11, with 9 more nets
-(121,734 instances, 123,984 nets), and ``check_view_corners`` passed on it too. Both sets read back
-again in the fresh clone of stepping B's whole run with the record (run 12): the base set by
-``make views read-views`` after the run, and the stepping B set within it.
-
-The stepping B set read back the same, apart from 9 more nets and a setup slack of +350.2 ps in
-the shift mode. These slacks only show that the views time cleanly. The sign-off timing is in
-``runs/signoff.rst``.
+The hold slack of -12.3 ps in both modes is at the input ports of the descriptor bus
+(``desc_tdata[482]`` into ``u_task_engine.dispatcher.desc_template[290]``), and the next worst
+paths also start at ``desc_tdata`` and ``rsp_tdata`` bits. The SDC counts every port budget from
+one reference register, which ``flow/views.tcl`` takes before it reads the extracted wires. With
+the wires, that register sees the clock at 349.6 ps at SS, while the worst receiving register sees
+it at 401.2 ps, so a minimum input delay of 0 leaves too little hold. Sign-off of the same layout,
+which reads the constraints of ``constraints/`` instead, met hold by 14.9 ps at SS and by 5.0 ps
+at FF. Note this reference before you time the block at the chip top with ``iser_sched.sdc``. The
+sign-off timing of layout AA is in run 14 of ``runs/signoff.rst``.
 
 What was not checked
 ====================
 
-* The 1.25 GHz part was checked on the same layout for setup, hold and power alone, with the
-  period set to 800 ps in a copy of the constraints (``make power-period``). The views are
-  written at 714 ps, and the other sign-off checks ran at 714 ps only.
+* The 1.25 GHz part was checked for setup, hold and power alone, with the period set to 800 ps
+  in a copy of the constraints (``make power-period``), on layout Z of release 1.2. This check
+  was not run on layout AA. The views are written at 714 ps, and the other sign-off checks ran
+  at 714 ps only.
 * No timing was run at a chip top. The block was timed alone against its port budgets, which
   hold only if your side keeps to its share.
 * The SPEF holds coupling capacitance, but no crosstalk delay or noise analysis was run.
@@ -338,9 +343,9 @@ What was not checked
   empty, and DRC and LVS cover nothing inside the 28 macros.
 * Antennas were checked on the global routes only (``flow/global_route.tcl``), with a warning
   that the guides differ from the routes and a violation can be missed. The sign-off antenna
-  check had nothing to judge on this kit (run L).
-* The sign-off DRC deck ran on 128 of the die's 640 windows, and the sign-off command did not
-  search the crossings of the shift mode (run L).
+  check has nothing to judge on this kit.
+* On layout AA the sign-off DRC deck ran on 128 of the die's 640 windows, and the sign-off
+  command took ``scan_en`` as 0, so it did not search the crossings of the shift mode.
 * The IR drop is static, with ideal sources at assumed bumps. Dynamic drop, electromigration and
   the chip's real bump map were not analysed, and no metal fill is drawn in the block.
 * The Liberty views use one extraction for all three corners, while sign-off times the slow

@@ -58,6 +58,7 @@ Run                                         Stage reached   WNS (ps)  TNS (ps)  
 `Speed grade`_ W, row-end straps            final           +6.7      0.0        +7.3       43 edges     0      93.3 mW, 19,822 um² cells
 `Speed grade`_ X, late gates in LVT         final           +5.9      0.0        +7.5       43 edges     0      19,821 um² cells
 `Speed grade`_ Z, pins of release 1.1       final           +4.0      0.0        +5.8       35 edges     0      19,881 um² cells
+`Release 1.3`_ AA, modulo and alternation   final           +20.3     0.0        +7.4       53 edges     0      94.9 mW, 19,912 um² cells
 ==========================================  ==============  ========  =========  =========  ===========  =====  ===============================
 
 .. _First synthesis: first_synthesis.rst
@@ -69,6 +70,7 @@ Run                                         Stage reached   WNS (ps)  TNS (ps)  
 .. _Power recovery: power_recovery.rst
 .. _Flow power: flow_power.rst
 .. _Speed grade: speed_grade.rst
+.. _Release 1.3: release_1_3.rst
 
 The sign-off runs on layouts J, K, L, P, S and T are recorded in `Sign-off`_, and those of stepping B in
 `Stepping B`_.
