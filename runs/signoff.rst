@@ -773,3 +773,106 @@ IR drop 1.60% and 1.58%, 29 of 30 and 18 of 20 mutants. The make target exited 0
 wall time (10,483 s), the base sign-off command taking 1 h 20 min (4,796 s) and that of stepping B 1 h 24 min (5,016 s).
 Both revisions of release 1.2 therefore pass the release bars at 714 ps, with ``power_mw`` at most
 98.4 and ``cell_area_um2`` at most 21,000. ``signoff/pending`` is empty.
+
+Run 14, release 1.3, both revisions, whole runs with the record
+---------------------------------------------------------------
+
+``make signoff THREADS=6 SIGNOFF_ARGS=--record`` in a fresh clone of commit b32c5aa, beside the
+locked limits and with ``build/`` linked to a new empty folder: synthesis, the flow to GDS, the
+views and every script of the project for the base, then ``signoff run signoff/iser_sched.toml
+--record``, then the stepping B variants, their scripts and ``signoff run
+signoff/iser_sched_b.toml --record``. Layout AA came out identical to the one built in the
+working tree (DEF checksum c3c759f6).
+
+The first start, from commit 1101d16, was stopped 20 minutes into the base sign-off, which had
+failed two checks on the configuration alone. ``structure`` found ``desc_tdata[10]`` and
+``check_data[122]`` unread, since the block now takes descriptor and check connection numbers
+modulo 1,024, and ``crossings`` found the two reset pins' synchronizers unlisted in the shift
+mode, where ``scan_en`` no longer blocks their data path. Commit b32c5aa lists both, and a
+``--only structure,crossings`` run on the same layout passed before the run was started again.
+
+Every project check of the base passed (``check_flow`` 7 and 3 passed, ``check_targets`` 21
+passed, receive stages 704 of 704 bits, clock gates 634 of 634, ``scan_shift: PASS, 16 chains
+shift 256 bits each``, ``XPROP PASS: 4 of 4 runs`` at 714 ps, the final netlist ``EQUIVALENT``).
+The RTL proof against release 1.0 no longer runs, since release 1.3 changes the function. The
+base:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 45 s
+   PASS  placement    4 of 4 items passed, 54 s
+   PASS  design       14 of 14 items passed, 77 s
+   PASS  structure    7 of 7 items passed, 87 s
+   PASS  grid         7 of 7 items passed, 104 s
+   PASS  bench        16 of 16 items passed, 220 s
+   PASS  equiv        6 of 6 items passed, 245 s
+   PASS  coverage     5 of 5 items passed, 276 s
+   PASS  crossings    11 of 11 items passed, 459 s
+   PASS  lvs          7 of 7 items passed, 613 s
+   PASS  parasitics   3 of 3 items passed, 658 s
+   PASS  electrical   13 of 13 items passed, 659 s
+   PASS  slack        36 of 36 items passed, 665 s
+   PASS  corners      11 of 11 items passed, 665 s
+   PASS  gatesim      24 of 24 items passed, 761 s
+   PASS  rtl          6 of 6 items passed, 796 s
+   PASS  macros       15 of 15 items passed, 911 s
+   PASS  drc          3 of 3 items passed, 1096 s
+   PASS  power        4 of 4 items passed, 1120 s
+   PASS  mutants      2 of 2 items passed, 1234 s
+   PASS  ir           2 of 2 items passed, 1333 s
+   PASS  routing      6 of 6 items passed, 1360 s
+   PASS  exceptions   3 of 3 items passed, 5520 s
+   PASS  clocks       16 of 16 items passed, 5521 s
+   PASS  constrained  19 of 19 items passed, 5522 s
+   PASS  sdc          23 of 23 items passed, 5524 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS iser_sched: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: 94.88 mW on the workload at TT, 19,912 um² of cells, setup +20.0 ps at SS, hold
++5.0 ps at FF, IR drop 1.54% and 1.47%, clock-pin slew 43.3 ps at TT, port registers within
+29.6 ps of the mean, 98.86% of lines and 97.25% of branches, 28 of 30 and 18 of 20 mutants. The
+timing checks ended 69 minutes after the routing check, against 56 minutes in run 13.
+
+Stepping B, in the same run, after its project checks (``equivalence: PASS`` for the three
+variants, ``scan_shift: PASS, 16 chains shift 256 bits each``, ``XPROP PASS: 4 of 4 runs``,
+``compare_gds_layers: PASS  48 layers compared, none below M1 differs``, ``read_views: PASS`` for
+every view and ``check_view_corners: PASS`` on both view sets):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 68 s
+   PASS  placement    4 of 4 items passed, 71 s
+   PASS  structure    7 of 7 items passed, 91 s
+   PASS  grid         7 of 7 items passed, 108 s
+   PASS  design       14 of 14 items passed, 233 s
+   PASS  frozen       10 of 10 items passed, 329 s
+   PASS  bench        16 of 16 items passed, 339 s
+   PASS  equiv        6 of 6 items passed, 369 s
+   PASS  coverage     5 of 5 items passed, 377 s
+   PASS  crossings    11 of 11 items passed, 462 s
+   PASS  lvs          7 of 7 items passed, 558 s
+   PASS  parasitics   3 of 3 items passed, 571 s
+   PASS  electrical   13 of 13 items passed, 571 s
+   PASS  corners      11 of 11 items passed, 577 s
+   PASS  slack        36 of 36 items passed, 578 s
+   PASS  macros       15 of 15 items passed, 825 s
+   PASS  rtl          6 of 6 items passed, 826 s
+   PASS  gatesim      24 of 24 items passed, 1122 s
+   PASS  power        4 of 4 items passed, 1182 s
+   PASS  drc          3 of 3 items passed, 1255 s
+   PASS  routing      6 of 6 items passed, 1388 s
+   PASS  mutants      2 of 2 items passed, 1400 s
+   PASS  ir           2 of 2 items passed, 1422 s
+   PASS  exceptions   3 of 3 items passed, 5792 s
+   PASS  clocks       16 of 16 items passed, 5794 s
+   PASS  constrained  19 of 19 items passed, 5794 s
+   PASS  sdc          23 of 23 items passed, 5804 s
+   PASS  goals        13 of 13 items passed, 0 s
+   SIGNOFF PASS iser_sched_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures: 94.70 mW, 19,912 um² of cells, setup +19.8 ps at SS, hold +5.0 ps at FF, IR drop
+1.54% and 1.47%, 29 of 30 and 18 of 20 mutants. The make target exited 0 after 3 h 12 min of
+wall time. Both revisions' figures are in ``runs/signoff.csv``, in place of release 1.2's. The
+release run, which compares with them, was not made in this round.
