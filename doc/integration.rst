@@ -331,9 +331,9 @@ What was not checked
 ====================
 
 * The 1.25 GHz part was checked for setup, hold and power alone, with the period set to 800 ps
-  in a copy of the constraints (``make power-period``), on layout Z of release 1.2. This check
-  was not run on layout AA. The views are written at 714 ps, and the other sign-off checks ran
-  at 714 ps only.
+  in a copy of the constraints (``make power-period``), on layout AA: setup +106.0 ps at SS,
+  hold +5.0 ps at FF, 89.05 mW (``runs/release_1_3.rst``, The 1.25 GHz part). The views are
+  written at 714 ps, and the other sign-off checks ran at 714 ps only.
 * No timing was run at a chip top. The block was timed alone against its port budgets, which
   hold only if your side keeps to its share.
 * The SPEF holds coupling capacitance, but no crosstalk delay or noise analysis was run.

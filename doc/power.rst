@@ -305,6 +305,18 @@ release 1.1, which release 1.2 must keep, lie under them at the die edge. A stra
 short of the edge would need drawing outside the grid generator, which was not done, so the row
 ends stay as they were, with 0.40% of VDD's budget left.
 
+Release 1.3 at 1.4 GHz
+======================
+
+Release 1.3 runs layout AA (``runs/release_1_3.rst``), rebuilt from synthesis with the same
+outline, macros, grid and pins. Its whole sign-off run (run 14 of ``runs/signoff.rst``) gave
+94.88 mW on the workload at TT against the limit of 98.4 mW: the macros 39.36 mW, the standard
+cells 55.52 mW (39.6 pJ a cycle at 714 ps, below the bar's 42.2 pJ), of which the clock tree
+13.02 mW. The same layout at 800 ps draws 89.05 mW (``make power-period``), against layout Z's
+88.4 mW. The sign-off IR check gave 1.54% (10.8 mV) on VDD and 1.47% (10.3 mV) on VSS, both worst
+at the clock buffer ``clkbuf_6_3_0_clk`` near (156.1, 131.0) um. Where that buffer stands
+against the row ends was not analysed.
+
 What was run
 ============
 

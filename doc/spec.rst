@@ -259,7 +259,7 @@ by which the period grows, since the port budgets are fixed in ps, every other s
 from one edge of ``clk`` to the next, and the crossings are bounded to one period. Hold and the
 SRAM clock window do not depend on the period.
 
-.. list-table:: Margins of the two parts on the layout of release 1.2 (run Z)
+.. list-table:: Margins of the two parts on the layout of release 1.3 (layout AA)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -268,27 +268,29 @@ SRAM clock window do not depend on the period.
      - 1.25 GHz (800 ps)
      - Source
    * - setup, SS, worst path
-     - +22.8 ps
-     - +108.8 ps
+     - +20.0 ps
+     - +106.0 ps
      - sign-off slack check at each period
    * - hold, FF, worst path
-     - +4.9 ps
-     - +4.9 ps
+     - +5.0 ps
+     - +5.0 ps
      - sign-off slack check at each period
    * - power, workload at TT
-     - 94.1 mW
-     - 88.4 mW
+     - 94.9 mW
+     - 89.1 mW
      - sign-off power check at each period
    * - limit on power
      - 98.4 mW
      - 92.0 mW
      - locked limits of releases 1.2 and 1.1
 
-The figures at 800 ps come from ``make power-period`` (the power check) and ``make power-period
-PERIOD_CHECKS=slack``, which run the sign-off command on layout Z in a copy of the sources and
-constraints with the period set to 800 ps. The worst setup path is the same at both periods, and
-gains exactly the 86 ps. The 1.25 GHz part draws 0.3 mW more on this layout than on release 1.1's
-(88.1 mW), because timing repair at 714 ps added hold buffers and SLVT cells.
+The figures at 714 ps are those of sign-off run 14 (``runs/signoff.rst``). The figures at 800 ps
+come from ``make power-period`` (the power check) and ``make power-period PERIOD_CHECKS=slack``,
+which run the sign-off command on layout AA in a copy of the sources and constraints with the
+period set to 800 ps (``runs/release_1_3.rst``, The 1.25 GHz part). The worst setup path, from
+``task_cpl_tready`` to the responder's done flags, is the same at both periods, and gains
+exactly the 86 ps. The 1.25 GHz part draws 89.05 mW on this layout, against 88.4 mW on layout Z
+of release 1.2 and 88.1 mW on release 1.1's layout.
 
 Memories
 ========

@@ -132,11 +132,23 @@ spare gates and one spare flop (``spare_76_93_flop0``, on ``ring_clk``), as on l
 variants are proved equal to their patched RTL, and no layer below M1 differs from the base's
 GDS.
 
+The 1.25 GHz part
+-----------------
+
+``make power-period`` and ``make power-period PERIOD_CHECKS=slack`` ran in the build folder of
+run 14 (layout AA, built from commit b32c5aa), each the sign-off command's power or slack check
+alone on a copy of the sources and constraints with the core period set to 800 ps. The power
+check passed at 89.05 mW on the workload at TT (the macros 39.34 mW, the clock tree 11.64 mW),
+against release 1.1's limit of 92.0 mW for that part and layout Z's 88.4 mW. The slack check
+passed its 36 items: setup +106.0 ps at SS on the same path as at 714 ps (``task_cpl_tready``
+into the responder's ``done[14]``), which gains exactly the 86 ps, and hold +5.0 ps at FF on the
+same scan path.
+
 What was not done
 -----------------
 
-* Layout AA was not timed, nor its power taken, at 800 ps (``make power-period``).
 * The hand-off SDC is written before the extracted wires are read, and read back with them it
   shows hold at -12.3 ps at SS on descriptor and response inputs (``doc/integration.rst``,
   Hand-off views). It was found on layout AA and is not mended here.
+* Stepping B was not timed, nor its power taken, at 800 ps; the two checks above ran on the base.
 * The release run of both revisions under the release bars was not made in this round.
