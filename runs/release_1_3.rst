@@ -132,6 +132,11 @@ spare gates and one spare flop (``spare_76_93_flop0``, on ``ring_clk``), as on l
 variants are proved equal to their patched RTL, and no layer below M1 differs from the base's
 GDS.
 
+Both revisions passed the release bars in run 15 of ``runs/signoff.rst``, ``make signoff
+SIGNOFF_ARGS=--release`` from a fresh clone of commit bfad91c, which rebuilt layout AA
+identically and gave SIGNOFF PASS on the base (29 checks) and stepping B (30 checks) with run
+14's figures.
+
 The 1.25 GHz part
 -----------------
 
@@ -151,4 +156,3 @@ What was not done
   shows hold at -12.3 ps at SS on descriptor and response inputs (``doc/integration.rst``,
   Hand-off views). It was found on layout AA and is not mended here.
 * Stepping B was not timed, nor its power taken, at 800 ps; the two checks above ran on the base.
-* The release run of both revisions under the release bars was not made in this round.
