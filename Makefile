@@ -94,8 +94,8 @@ route: $(BUILD)/detail_route/$(DESIGN).def
 final: $(BUILD)/final/$(DESIGN).def
 gds: $(BUILD)/final/$(DESIGN).gds
 
-# hand-off views: LEF, netlist, SDC and SPEF with the slow corner, a Liberty view per corner, each
-# corner in a session of its own
+# hand-off views: LEF, netlist and SPEF with the slow corner and a Liberty view per corner, each
+# corner in a session of its own; the SDC of each mode from sessions of their own (scripts/views.mk)
 VIEW_CORNERS := ss tt ff
 VIEW_DIR := $(BUILD)/views
 
@@ -107,7 +107,8 @@ $(VIEW_DIR)/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/views.tcl $(FLOW_
 $(VIEW_DIR)/$(DESIGN)_tt.lib: | $(VIEW_DIR)/$(DESIGN)_ss.lib
 $(VIEW_DIR)/$(DESIGN)_ff.lib: | $(VIEW_DIR)/$(DESIGN)_tt.lib
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib) $(VIEW_DIR)/$(DESIGN)_shift.sdc
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib) $(VIEW_DIR)/$(DESIGN).sdc \
+	$(VIEW_DIR)/$(DESIGN)_shift.sdc
 	cp $(BUILD)/final/$(DESIGN).gds $(VIEW_DIR)/
 
 # layout picture of a stage, drawn large for the cells to show and then made small

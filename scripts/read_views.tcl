@@ -55,13 +55,18 @@ if {$kind eq "macro"} {
         lappend failures "the timing view has no arc"
     }
 } elseif {$kind eq "timing"} {
-    # kit views at the slow corner
+    # CASE is MODE_CORNER: the netlist and SPEF under one mode's SDC at one corner
+    if {![regexp {^(func|shift)_(ss|ff)$} $case -> mode corner]} {
+        puts "read_views: FAIL  unknown timing case $case"
+        exit 1
+    }
+    set kit_corner [string toupper $corner]
     foreach vt $thresholds {
-        read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz
+        read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${kit_corner}_nldm_220122.lib.gz
         foreach group {SIMPLE AO OA} {
-            read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_211120.lib.gz
+            read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${kit_corner}_nldm_211120.lib.gz
         }
-        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${kit_corner}_nldm_220123.lib
     }
     foreach macro $macro_masters {
         read_liberty $lib_dir/$macro.lib
@@ -78,11 +83,13 @@ if {$kind eq "macro"} {
     read_verilog $view_dir/iser_sched.v
     link_design iser_sched
     read_spef $view_dir/iser_sched.spef
-    if {$case eq "func"} {
+    if {$mode eq "func"} {
         read_sdc $view_dir/iser_sched.sdc
     } else {
-        read_sdc $view_dir/iser_sched_$case.sdc
+        read_sdc $view_dir/iser_sched_$mode.sdc
     }
+    # The constraints set the port loads after the wires were read: read them again for the loads.
+    read_spef $view_dir/iser_sched.spef
 
     # report what was read
     puts [format "read_views: netlist %d instances, %d nets, %d ports; %d clocks" \
@@ -92,6 +99,7 @@ if {$kind eq "macro"} {
     set annotation [sta::redirect_string_end]
     if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]} {
         lappend failures "no parasitic annotation report"
+        set unannotated "?"
     }
 
     # Spare cells and unused macro outputs drive no load, so only a driver with a load counts.
@@ -112,9 +120,37 @@ if {$kind eq "macro"} {
     if {[llength [all_clocks]] == 0} {
         lappend failures "the constraints define no clock"
     }
-    report_worst_slack -max -digits 1
-    report_worst_slack -min -digits 1
-    report_tns -digits 1
+
+    # Judge the worst setup and hold slack: each must be read, and at least 0.
+    foreach {check delay} {setup max hold min} {
+        sta::redirect_string_begin
+        report_worst_slack -$delay -digits 1
+        set text [sta::redirect_string_end]
+        if {![regexp "worst slack $delay (-?\[0-9.\]+)" $text -> slack]} {
+            lappend failures "no worst $check slack in [string trim $text]"
+            continue
+        }
+        # the endpoint of the worst path among the path groups
+        sta::redirect_string_begin
+        report_checks -path_delay $delay -format end -digits 1
+        set ends [sta::redirect_string_end]
+        set endpoint ""
+        foreach line [split $ends "\n"] {
+            if {[regexp {^(\S+)(?:\s+\(\S+\))?\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> name end_slack]
+                && ($endpoint eq "" || $end_slack < $worst_end)} {
+                set endpoint $name
+                set worst_end $end_slack
+            }
+        }
+        if {$endpoint eq ""} {
+            lappend failures "no $check endpoint in the path report"
+            set endpoint "?"
+        }
+        puts [format "read_views: %s %s at %s: worst slack %s ps, at %s" $mode $check $kit_corner $slack $endpoint]
+        if {$slack < 0} {
+            lappend failures "$check slack $slack ps at $kit_corner, at $endpoint"
+        }
+    }
 } else {
     lappend failures "unknown view kind $kind"
 }
