@@ -290,42 +290,67 @@ Hand-off views
 
 ``make views`` writes the views of the base layout into ``build/iser_sched/views/``, and
 ``make views-b`` those of stepping B (variant ``both``) into ``build/stepping_b/both/views/``
-(``Makefile``, ``scripts/views.mk``). ``make read-views`` and ``make read-views-b`` read each set
-back in fresh sessions, the LEF with each corner's Liberty as the one macro of an empty top, and
-the netlist with its SPEF under the SDC of each mode, and then check that every clocked output of
-the Liberty views is slowest at SS and fastest at FF (``scripts/check_view_corners.py``). Both sets
-of layout AA were written with the SDC at 714 ps and read back in the fresh clone of sign-off run
-14 (``runs/signoff.rst``).
+(``Makefile``, ``scripts/views.mk``). Every session extracts the routed database and reads the
+wires before it reads any constraints (``flow/views.tcl``). The SDC of each mode is written in a
+session of its own at SS, from the constraints of ``constraints/`` with their port drivers, so
+each port budget counts from the register whose clock arrival lies nearest the mean with the
+wires read, and names it as ``-reference_pin``.
+
+``make read-views`` and ``make read-views-b`` read each set back in fresh sessions: the LEF with
+each corner's Liberty as the one macro of an empty top; the netlist with its SPEF under the SDC
+of each mode, at SS and at FF, where the worst setup slack and the worst hold slack must each be
+at least 0; and then every clocked output of the Liberty views must be slowest at SS and fastest
+at FF (``scripts/check_view_corners.py``). Both sets of layout AA were written at 714 ps from the
+final databases of release run 15 and read back in run 16 (``runs/signoff.rst``).
 
 ===========================  ===============  ================================================
-Files                        View             Read back on layout AA
+Files                        View             Read back on layout AA (run 16)
 ===========================  ===============  ================================================
 ``iser_sched.gds``           layout           not read back
 ``iser_sched.lef``           abstract         317.466 x 198.720 um, 3,212 signal pins
 ``iser_sched_<corner>.lib``  SS, TT and FF    5,652 timing edges each, all LEF pins found
 ``iser_sched.v``             netlist          122,294 instances, fill and taps left out
 ``iser_sched.spef``          wires            no loaded driver without parasitics
-``iser_sched.sdc``           functional mode  setup +20.3 ps and hold -12.3 ps at SS
-``iser_sched_shift.sdc``     shift mode       setup +410.5 ps and hold -12.3 ps at SS
+``iser_sched.sdc``           functional mode  see the table below
+``iser_sched_shift.sdc``     shift mode       see the table below
 ===========================  ===============  ================================================
 
 ``check_view_corners`` passed on both sets, with 1,302 clocked outputs each (clock to output 663.5
 to 926.1 ps at SS and 320.4 to 489.4 ps at FF, at the largest slew and load of the tables). The
-stepping B set read back the same, apart from 9 more nets (124,349 against 124,340) and a setup
-slack of +353.9 ps in the shift mode. The LEF has the same size and signal pins as those of
-releases 1.1 and 1.2, and each Liberty view has 5,652 timing edges, against 5,656 in release 1.2.
-The Liberty views are timed at 714 ps, and the same views serve the 1.25 GHz part, whose SDC only
-sets the longer period.
+stepping B set read back the same apart from 9 more nets (124,349 against 124,340) and its slack.
+The LEF has the same size and signal pins as those of releases 1.1 and 1.2, and each Liberty view
+has 5,652 timing edges, against 5,656 in release 1.2. The Liberty views are timed at 714 ps, and
+the same views serve the 1.25 GHz part, whose SDC only sets the longer period.
 
-The hold slack of -12.3 ps in both modes is at the input ports of the descriptor bus
-(``desc_tdata[482]`` into ``u_task_engine.dispatcher.desc_template[290]``), and the next worst
-paths also start at ``desc_tdata`` and ``rsp_tdata`` bits. The SDC counts every port budget from
-one reference register, which ``flow/views.tcl`` takes before it reads the extracted wires. With
-the wires, that register sees the clock at 349.6 ps at SS, while the worst receiving register sees
-it at 401.2 ps, so a minimum input delay of 0 leaves too little hold. Sign-off of the same layout,
-which reads the constraints of ``constraints/`` instead, met hold by 14.9 ps at SS and by 5.0 ps
-at FF. Note this reference before you time the block at the chip top with ``iser_sched.sdc``. The
-sign-off timing of layout AA is in run 14 of ``runs/signoff.rst``.
+Worst slack in ps of the netlist and SPEF under each SDC, as read back in run 16, beside the
+sign-off of the same layouts in run 15:
+
+=========================  ===============  ===============  ===============  ===============
+Mode, corner               Base, read back  Base, sign-off   B, read back     B, sign-off
+=========================  ===============  ===============  ===============  ===============
+Functional, SS, setup      +16.1            +20.0            +15.2            +19.8
+Functional, SS, hold       +10.9            +14.9            +10.9            +14.9
+Functional, FF, setup      +142.7           +161.7           +138.1           +161.6
+Functional, FF, hold       +7.4             +5.0             +6.5             +5.0
+Shift, SS, setup           +410.5           +412.9           +353.9           +363.3
+Shift, SS, hold            +10.9            +14.9            +10.9            +14.9
+Shift, FF, setup           +556.2           +557.8           +533.3           +536.9
+Shift, FF, hold            +7.4             +5.0             +6.5             +5.0
+=========================  ===============  ===============  ===============  ===============
+
+Every figure meets 0, but the read-back does not give sign-off's figures, for three reasons that
+run 16 measured (``runs/signoff.rst``; ``tools/README.rst``). The SPEF is the layout tool's
+extraction, and sign-off extracts afresh with OpenRCX: on the same netlist and SDC, OpenSTA gives
+the base hold +10.9 ps at SS on the delivered SPEF and +14.9 ps on sign-off's, and hold at FF
++7.5 ps against +5.0 ps. The read-back's timer counts an output budget from the reference
+register's early clock arrival, with credit for the clock path that the two share, where OpenSTA
+takes the late arrival: ``rx_out[51]`` at FF has +142.7 ps in the read-back and +164.0 ps in
+OpenSTA on the same files. And sign-off chooses its reference register at each corner, while one
+SDC names the register chosen at SS: on sign-off's own extraction, that register costs the base
+2.8 ps of setup at SS (+17.2 ps against +20.0 ps) and a stepping B input at FF 2.6 ps of hold
+(``rx_in[121]``, +4.6 ps against +7.2 ps). Allow for these when you time the block with
+``iser_sched.sdc`` at the chip top. The sign-off timing of layout AA is in runs 14 and 15 of
+``runs/signoff.rst``.
 
 What was not checked
 ====================
