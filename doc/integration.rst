@@ -301,7 +301,8 @@ each corner's Liberty as the one macro of an empty top; the netlist with its SPE
 of each mode, at SS and at FF, where the worst setup slack and the worst hold slack must each be
 at least 0; and then every clocked output of the Liberty views must be slowest at SS and fastest
 at FF (``scripts/check_view_corners.py``). Both sets of layout AA were written at 714 ps from the
-final databases of release run 15 and read back in run 16 (``runs/signoff.rst``).
+final databases of release run 15 and read back in run 16, and written and read back again, with
+the same figures, in release run 17 (``runs/signoff.rst``).
 
 ===========================  ===============  ================================================
 Files                        View             Read back on layout AA (run 16)

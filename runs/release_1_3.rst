@@ -137,6 +137,12 @@ SIGNOFF_ARGS=--release`` from a fresh clone of commit bfad91c, which rebuilt lay
 identically and gave SIGNOFF PASS on the base (29 checks) and stepping B (30 checks) with run
 14's figures.
 
+The hand-off views of release 1.3 are those that commit c137322 writes from layout AA and its
+stepping B: the SDC of each mode is written with the extracted wires read, and the read-back judges
+setup and hold at SS and FF (run 16 of ``runs/signoff.rst``; ``doc/integration.rst``, Hand-off
+views). Run 17 rebuilt layout AA identically from a fresh clone of c137322 and passed the release
+bars again on both revisions, with run 14's figures.
+
 The 1.25 GHz part
 -----------------
 
@@ -152,7 +158,4 @@ same scan path.
 What was not done
 -----------------
 
-* The hand-off SDC is written before the extracted wires are read, and read back with them it
-  shows hold at -12.3 ps at SS on descriptor and response inputs (``doc/integration.rst``,
-  Hand-off views). It was found on layout AA and is not mended here.
 * Stepping B was not timed, nor its power taken, at 800 ps; the two checks above ran on the base.
